@@ -5,6 +5,8 @@ the unit only while no packet targets a set in use by a frame in flight, because
 waits for that frame.
 """
 
+import re
+
 import numpy as np
 
 PARTS = 8
@@ -659,3 +661,14 @@ class ConvUnit:
                 if entry is not None:
                     self._record(entry)
         self.frame_count += 1
+
+
+def package_columns(path=None):
+    """C as rtl/conv_pkg.sv sets it, so that the model and the RTL cannot drift apart."""
+    import os
+    path = path or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "conv_pkg.sv")
+    with open(path) as text:
+        match = re.search(r"localparam\s+int\s+C\s*=\s*(\d+)\s*;", text.read())
+    if not match:
+        raise ValueError(f"no C in {path}")
+    return int(match.group(1))

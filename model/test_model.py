@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import conv_model as cm
 import make_cases
 
-COLUMNS = 16
+COLUMNS = cm.package_columns()
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
@@ -257,7 +257,7 @@ def test_site1_persistent_gives_element_entries():
     assert check_names(unit) == {"row", "column"}
     assert unit.uncorrected == 3
     kinds = [(e.kind, e.chan, e.first, e.last) for e in unit.tile_entries]
-    assert kinds == [(cm.ENTRY_ELEMENT, 3, 4, 4)] * 3
+    assert kinds == [(cm.ENTRY_ELEMENT, 19 % COLUMNS, 4, 4)] * 3
 
 
 def test_site2_weight_found_by_row_check():
@@ -267,9 +267,10 @@ def test_site2_weight_found_by_row_check():
     assert unit.uncorrected == unit.replays
     assert all(failure[4] == 4 for failure in unit.check_failures)
     assert [e.kind for e in unit.tile_entries] == [cm.ENTRY_PIXEL] * 3
-    stored = unit.store.weight_memory[4, 0, 5, 9]
-    assert stored == cm.flip(int(weights[5, 9]), 5, 8)
-    assert unit.store.weight_memory[3, 0, 5, 9] == weights[5, 9]
+    output = 21 % COLUMNS
+    stored = unit.store.weight_memory[4, 0, output, 9]
+    assert stored == cm.flip(int(weights[output, 9]), 5, 8)
+    assert unit.store.weight_memory[3, 0, output, 9] == weights[output, 9]
 
 
 def test_site3_tap_word_found_by_tap_check():
@@ -383,7 +384,8 @@ def test_weight_packets():
     beats = cm.pointwise_packet(2, weights)
     assert beats[0] == (0, (2 << 60) | (2 << 56) | 2)
     assert list(cm.unpack_bytes(beats[3][1])) == list(weights[0:8, 1])
-    assert list(cm.unpack_bytes(beats[4][1])) == list(weights[8:16, 1])
+    upper = list(weights[8:COLUMNS, 1]) + [0] * (16 - COLUMNS)
+    assert list(cm.unpack_bytes(beats[4][1])) == upper
 
 
 def test_ignored_weight_bits_have_no_effect():

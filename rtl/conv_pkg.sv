@@ -1,7 +1,7 @@
 package conv_pkg;
 
   // pointwise columns per partition
-  localparam int C = 16;
+  localparam int C = 12;
 
   // stripe geometry
   localparam int STRIPE_OUT = 30;

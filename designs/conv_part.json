@@ -1,0 +1,92 @@
+{
+  "top": "conv_part",
+  "files": [
+    "rtl/conv_pkg.sv",
+    "rtl/mem_lbuf.sv",
+    "rtl/mem_tap.sv",
+    "rtl/mem_wgt.sv",
+    "rtl/mem_csum.sv",
+    "rtl/part_seq.sv",
+    "rtl/part_linebuf.sv",
+    "rtl/part_dwconv.sv",
+    "rtl/part_pwconv.sv",
+    "rtl/part_check.sv",
+    "rtl/part_wload.sv",
+    "rtl/conv_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "conv_tb",
+    "files": [
+      "rtl/cell_clkgate.sv",
+      "rtl/conv_pipe.sv",
+      "rtl/conv_skid.sv",
+      "rtl/conv_clkrst.sv",
+      "rtl/conv_regs.sv",
+      "rtl/conv_wgt.sv",
+      "rtl/conv_dist.sv",
+      "rtl/conv_merge.sv",
+      "rtl/conv_check.sv",
+      "rtl/conv_top.sv",
+      "tb/axil_master.sv",
+      "tb/stream_source.sv",
+      "tb/conv_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=cin8",
+      "+test=replay16",
+      "+test=residue",
+      "+test=column",
+      "+test=segment",
+      "+test=weight",
+      "+test=tap",
+      "+test=backpressure",
+      "+test=layers",
+      "+test=resets",
+      "+test=axil"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/conv_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "fakeram7_64x256",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/conv_part.func.sdc",
+      "constraints/conv_part.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

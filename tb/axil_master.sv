@@ -1,0 +1,206 @@
+module axil_master (
+  input  logic        clk,
+  input  logic        ctrl_phase,
+  input  logic        aresetn,
+  input  logic        ready_random,
+
+  input  int          request,
+  input  logic        do_write,
+  input  logic        do_read,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_strobe,
+  input  logic [7:0]  read_addr,
+  input  int          aw_delay,
+  input  int          w_delay,
+  output int          done,
+  output logic        aborted,
+  output logic [31:0] read_data,
+  output logic [1:0]  read_resp,
+  output logic [1:0]  write_resp,
+  output int          aw_edge,
+  output int          w_edge,
+  output int          ar_edge,
+  output int          violations,
+
+  output logic [7:0]  axil_awaddr,
+  output logic        axil_awvalid,
+  input  logic        axil_awready,
+  output logic [31:0] axil_wdata,
+  output logic [3:0]  axil_wstrb,
+  output logic        axil_wvalid,
+  input  logic        axil_wready,
+  input  logic [1:0]  axil_bresp,
+  input  logic        axil_bvalid,
+  output logic        axil_bready,
+  output logic [7:0]  axil_araddr,
+  output logic        axil_arvalid,
+  input  logic        axil_arready,
+  input  logic [31:0] axil_rdata,
+  input  logic [1:0]  axil_rresp,
+  input  logic        axil_rvalid,
+  output logic        axil_rready
+);
+
+  int control_edges;
+  int active;
+  bit busy;
+  bit aw_pending;
+  bit w_pending;
+  bit ar_pending;
+  bit b_pending;
+  bit r_pending;
+  int aw_wait;
+  int w_wait;
+  bit b_stalled;
+  bit r_stalled;
+  logic [1:0] b_held;
+  logic [33:0] r_held;
+
+  initial begin
+    control_edges = 0;
+    active = 0;
+    busy = 0;
+    aw_pending = 0;
+    w_pending = 0;
+    ar_pending = 0;
+    b_pending = 0;
+    r_pending = 0;
+    aw_wait = 0;
+    w_wait = 0;
+    b_stalled = 0;
+    r_stalled = 0;
+    b_held = '0;
+    r_held = '0;
+    done = 0;
+    aborted = 1'b0;
+    read_data = '0;
+    read_resp = '0;
+    write_resp = '0;
+    aw_edge = 0;
+    w_edge = 0;
+    ar_edge = 0;
+    violations = 0;
+    axil_awaddr = '0;
+    axil_awvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b1;
+    axil_araddr = '0;
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b1;
+  end
+
+  task automatic violation(input string text);
+    violations = violations + 1;
+    $display("BENCH FAIL axil: %s (control edge %0d, %t)", text, control_edges, $realtime);
+  endtask
+
+  // samples are the values of the control cycle that ends on this edge
+  always @(posedge clk) begin
+    if (ctrl_phase) begin
+      control_edges = control_edges + 1;
+
+      if (!aresetn) begin
+        if (busy) begin
+          aborted <= 1'b1;
+          done <= active;
+        end
+        busy = 0;
+        aw_pending = 0;
+        w_pending = 0;
+        ar_pending = 0;
+        b_pending = 0;
+        r_pending = 0;
+        b_stalled = 0;
+        r_stalled = 0;
+        axil_awvalid <= 1'b0;
+        axil_wvalid <= 1'b0;
+        axil_arvalid <= 1'b0;
+        axil_bready <= 1'b1;
+        axil_rready <= 1'b1;
+      end else begin
+
+        // responses held against ready
+        if (b_stalled && !(axil_bvalid && axil_bresp == b_held))
+          violation("bvalid or bresp changed before bready");
+        if (r_stalled && !(axil_rvalid && {axil_rresp, axil_rdata} == r_held))
+          violation("rvalid, rresp or rdata changed before rready");
+        b_stalled = axil_bvalid && !axil_bready;
+        r_stalled = axil_rvalid && !axil_rready;
+        b_held = axil_bresp;
+        r_held = {axil_rresp, axil_rdata};
+
+        // responses before handshakes, so a response in the cycle of its own
+        // request is caught
+        if (axil_bvalid && axil_bready) begin
+          if (!b_pending || aw_pending || w_pending)
+            violation("write response without a write");
+          b_pending = 0;
+          write_resp <= axil_bresp;
+        end
+        if (axil_rvalid && axil_rready) begin
+          if (!r_pending || ar_pending)
+            violation("read response without a read");
+          r_pending = 0;
+          read_data <= axil_rdata;
+          read_resp <= axil_rresp;
+        end
+
+        // handshakes
+        if (axil_awvalid && axil_awready) begin
+          aw_pending = 0;
+          aw_edge <= control_edges;
+        end
+        if (axil_wvalid && axil_wready) begin
+          w_pending = 0;
+          w_edge <= control_edges;
+        end
+        if (axil_arvalid && axil_arready) begin
+          ar_pending = 0;
+          ar_edge <= control_edges;
+        end
+        if (busy && !aw_pending && !w_pending && !ar_pending && !b_pending && !r_pending) begin
+          busy = 0;
+          done <= active;
+        end
+
+        // next command
+        if (!busy && request != active) begin
+          active = request;
+          busy = 1;
+          aborted <= 1'b0;
+          aw_pending = do_write;
+          w_pending = do_write;
+          b_pending = do_write;
+          ar_pending = do_read;
+          r_pending = do_read;
+          aw_wait = aw_delay;
+          w_wait = w_delay;
+          axil_awaddr <= write_addr;
+          axil_wdata <= write_data;
+          axil_wstrb <= write_strobe;
+          axil_araddr <= read_addr;
+        end
+
+        axil_awvalid <= aw_pending && aw_wait == 0;
+        axil_wvalid <= w_pending && w_wait == 0;
+        axil_arvalid <= ar_pending;
+        if (aw_wait > 0)
+          aw_wait = aw_wait - 1;
+        if (w_wait > 0)
+          w_wait = w_wait - 1;
+
+        if (ready_random) begin
+          axil_bready <= $urandom_range(3) != 0;
+          axil_rready <= $urandom_range(3) != 0;
+        end else begin
+          axil_bready <= 1'b1;
+          axil_rready <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
