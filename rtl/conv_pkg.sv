@@ -14,6 +14,9 @@ package conv_pkg;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_PORTS = PARTS * PART_CHAINS + TOP_CHAINS;
 
+  // result groups the merge holds
+  localparam int MERGE_GROUPS = 3;
+
   // spine pipeline stages between conv_dist and the partitions, each way
   localparam int SPINE_OUT = 2;
   localparam int SPINE_IN = 1;
