@@ -9,6 +9,7 @@ module conv_clkrst (
   output logic core_rst_n,
   output logic ctrl_rst_n,
   output logic ctrl_pin_rst_n,
+  output logic core_pin_rst_n,
   output logic stream_ready
 );
 
@@ -19,6 +20,7 @@ module conv_clkrst (
   logic ctrl_tree_n;
   logic divider;
   logic divider_run;
+  logic divider_loaded;
   logic ready;
 
   // pin registers
@@ -37,9 +39,12 @@ module conv_clkrst (
   // divider and phase copies
   // the load is the else branch, so an unknown reset history also loads the
   // flops and a four-state simulation leaves reset with a known phase
-  assign divider_run = (core_pin_n | ~core_tree_n) & (ctrl_pin_n | ~ctrl_pin_last_n);
+  // A load right after a load is skipped, so resets that start in two
+  // consecutive cycles still stretch one control cycle by one core cycle only.
+  assign divider_run = ((core_pin_n | ~core_tree_n) & (ctrl_pin_n | ~ctrl_pin_last_n)) | divider_loaded;
 
   always_ff @(posedge clk) begin
+    divider_loaded <= ~divider_run;
     if (divider_run) begin
       divider <= ~divider;
       phase <= ~phase;
@@ -72,5 +77,6 @@ module conv_clkrst (
   assign stream_ready = ready & core_pin_n & ctrl_pin_n;
 
   assign ctrl_pin_rst_n = ctrl_pin_n;
+  assign core_pin_rst_n = core_pin_n;
 
 endmodule

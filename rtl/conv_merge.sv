@@ -3,6 +3,7 @@ module conv_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  pin_rst_n,
 
   input  logic [PARTS-1:0]      part_valid,
   input  logic [PARTS-1:0][7:0] part_data,
@@ -167,8 +168,9 @@ module conv_merge
   // output register and skid buffer at the pins
   assign out_load = res_tready | ~res_tvalid;
 
+  // the pin register's reset stops the port before the reset tree reaches the merge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       res_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin

@@ -55,6 +55,7 @@ module conv_top
   logic core_rst_n;
   logic ctrl_rst_n;
   logic ctrl_pin_rst_n;
+  logic core_pin_rst_n;
   logic [3:0] pw_sets_checked;
   logic stream_ready;
 
@@ -155,6 +156,7 @@ module conv_top
     .core_rst_n   (core_rst_n),
     .ctrl_rst_n   (ctrl_rst_n),
     .ctrl_pin_rst_n (ctrl_pin_rst_n),
+    .core_pin_rst_n (core_pin_rst_n),
     .stream_ready (stream_ready)
   );
 
@@ -307,6 +309,7 @@ module conv_top
   conv_merge u_merge (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .pin_rst_n           (core_pin_rst_n),
     .part_valid          (part_res_valid),
     .part_data           (part_res_data),
     .part_epoch          (part_res_epoch),
