@@ -38,7 +38,8 @@ module conv_check
 );
 
   localparam int PIX_W = 1 + 1 + 5 + 1 + 1;
-  localparam int TILE_W = 1 + 16 + 1 + 5 + 1 + 5;
+  // only the C live bits of the column syndrome are carried, the rest are tied low in the partition
+  localparam int TILE_W = 1 + C + 1 + 5 + 1 + 5;
   localparam int RECORDS = 2;
   localparam int VERDICT_BUDGET = 12;
 
@@ -129,7 +130,7 @@ module conv_check
   // spine stage and input register
   for (genvar k = 0; k < PARTS; k++) begin : g_port
     assign pix_port[k] = {syn_pix[k], syn_pix_epoch[k], syn_pix_col[k], syn_row_err[k], syn_res_err[k]};
-    assign tile_port[k] = {syn_tile[k], syn_col_err[k], syn_seg_err[k], syn_seg_chan[k], syn_tap_err[k], syn_tap_chan[k]};
+    assign tile_port[k] = {syn_tile[k], syn_col_err[k][C-1:0], syn_seg_err[k], syn_seg_chan[k], syn_tap_err[k], syn_tap_chan[k]};
     assign pix_word[k] = pix_spine[k];
     assign tile_word[k] = tile_spine[k];
   end
@@ -161,7 +162,7 @@ module conv_check
     in_col <= pix_word[0][6:2];
     for (int k = 0; k < PARTS; k++) begin
       in_fail[k] <= pix_word[k][1] | pix_word[k][0];
-      in_col_err[k] <= tile_word[k][TILE_W-2 -: 16];
+      in_col_err[k] <= 16'(tile_word[k][TILE_W-2 -: C]);
       in_seg_err[k] <= tile_word[k][11];
       in_seg_chan[k] <= tile_word[k][10:6];
       in_tap_err[k] <= tile_word[k][5];
