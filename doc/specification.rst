@@ -181,7 +181,7 @@ column takes one step (8G cycles) to arrive, so full rate holds while
    L <= (8 - 2) x T - 8G
 
 L is the command path (3), the channel steps (CIN), the pipeline to the
-syndrome (about 8), the verdict (at most 12, 6 by design), the notice back to
+syndrome (about 8), the verdict (at most 12, 4 as built), the notice back to
 the partition (3), the retire write (up to 4) and the credit back to
 conv_dist (3). With the verdict at its limit of 12, L is about CIN + 33.
 
@@ -318,9 +318,13 @@ spine (2), verdict (4 more), the C beats themselves and the pin register
      - 67
      - 3
 
-The merge FIFO therefore holds 4C beats (64 at C = 16, 4,096 bits). With
-2C beats the group period would be D / 2, 33.5 cycles at CIN = 32 and 25.5
-at CIN = 16.
+The merge FIFO holds MERGE_GROUPS x C beats, with MERGE_GROUPS = 3 (36
+beats at C = 12, 2,304 bits). That covers the three groups in flight at 8,
+24 and 32 channels. At 16 channels the estimate asks for four, so such a
+layer runs somewhat below one group every 16 cycles, which the
+specification allows because the rate goal is set at 32 channels. With two
+groups the measured period at CIN = 32 was 37.5 cycles, and with three it
+is 33.0 (test=workload).
 
 Weight loading
 ~~~~~~~~~~~~~~
@@ -536,16 +540,14 @@ unit. An RTL assertion checks this on every group.
      - 1
    * - conv_check input register
      - 1
-   * - decision
-     - 2
-   * - verdict register
+   * - decision, into the verdict register
      - 1
    * - total
-     - 6
+     - 4
    * - limit
      - 12
    * - margin
-     - 6
+     - 8
 
 One spine stage is expected to cover the longest route, about 440 um from
 the west partitions' pins to the checker at the spine's east end. Placed

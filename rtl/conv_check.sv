@@ -62,7 +62,8 @@ module conv_check
   logic [4:0] in_col;
   logic [PARTS-1:0] in_fail;
   logic [PARTS-1:0] in_tile;
-  logic [PARTS-1:0][15:0] in_col_err;
+  logic [PARTS-1:0] in_col_any;
+  logic [PARTS-1:0][4:0] in_col_chan;
   logic [PARTS-1:0] in_seg_err;
   logic [PARTS-1:0][4:0] in_seg_chan;
   logic [PARTS-1:0] in_tap_err;
@@ -162,7 +163,8 @@ module conv_check
     in_col <= pix_word[0][6:2];
     for (int k = 0; k < PARTS; k++) begin
       in_fail[k] <= pix_word[k][1] | pix_word[k][0];
-      in_col_err[k] <= 16'(tile_word[k][TILE_W-2 -: C]);
+      in_col_any[k] <= |tile_word[k][TILE_W-2 -: C];
+      in_col_chan[k] <= first_set(16'(tile_word[k][TILE_W-2 -: C]));
       in_seg_err[k] <= tile_word[k][11];
       in_seg_chan[k] <= tile_word[k][10:6];
       in_tap_err[k] <= tile_word[k][5];
@@ -314,8 +316,8 @@ module conv_check
     for (int k = 0; k < PARTS; k++) begin
       cross_slot[k] = record_read_ptr[k];
       cross_unc[k] = record_unc[cross_slot[k]][k];
-      cross_col_any[k] = |in_col_err[k];
-      cross_col_chan[k] = first_set(in_col_err[k]);
+      cross_col_any[k] = in_col_any[k];
+      cross_col_chan[k] = in_col_chan[k];
       cross_chan[k] = 5'd0;
       cross_first[k] = 5'd0;
       cross_last[k] = 5'(STRIPE_OUT - 1);

@@ -195,8 +195,15 @@ module conv_wgt (
     out_last <= ~kind_tap & (chan == last_chan);
   end
 
-  // no frame starts while a packet loads into one of its sets
-  assign start_block = (pin_valid & ~in_packet)
-                     | (in_packet & (kind_tap ? (set[0] == layer_tap_set) : (set == layer_pw_set)));
+  // No frame starts while a packet loads into one of its sets. The guard is
+  // registered to keep it off the intake's dispatch path, so it acts one cycle
+  // late, and the rule that a frame's packets are in before its first beat covers that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_block <= 1'b0;
+    else
+      start_block <= (pin_valid & ~in_packet)
+                   | (in_packet & (kind_tap ? (set[0] == layer_tap_set) : (set == layer_pw_set)));
+  end
 
 endmodule

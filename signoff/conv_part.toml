@@ -14,6 +14,23 @@ sdc = ["constraints/conv_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/conv_part.shift.sdc"]
 
+# Every partition port is registered inside and faces a spine register at the top, so each side gets half of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS with the
+derates, uncertainty and port budgets of the constraints, on estimated
+parasitics, with scan_en held at 0 in the functional mode. Macro timing
+rests on typical-only SRAM views, so every slack here is an estimate.
+Overflow and DRC counts come from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - conv_part
+     - synthesis, C = 16
+     -
+     -
+     -
+     -
+     -
+     - 71,397 cells, 12,554 um2
+     - synthesis.rst
+   * - S2
+     - conv_part
+     - synthesis, C = 12
+     -
+     -
+     -
+     -
+     -
+     - 65,173 cells, 11,689 um2
+     - synthesis.rst
+   * - B1
+     - both
+     - bench (signoff lock, design, bench)
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass, group_cycles 33.0
+     - bench.rst
+   * - M1
+     - conv_top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - passed, 6 survivors
+     - bench.rst
+   * - P1
+     - conv_part
+     - placement
+     - -26.7
+     - -620
+     - +13.3
+     - not routed
+     - not routed
+     - 69,186 cells, 10,610 um2, 55.1%
+     - conv_part_place.rst
