@@ -13,6 +13,10 @@ module axil_master (
   input  logic [7:0]  read_addr,
   input  int          aw_delay,
   input  int          w_delay,
+  input  int          b_delay,
+  input  int          write_count,
+  input  logic [7:0]  more_addr [3],
+  input  logic [31:0] more_data [3],
   output int          done,
   output logic        aborted,
   output logic [31:0] read_data,
@@ -45,13 +49,18 @@ module axil_master (
   int control_edges;
   int active;
   bit busy;
-  bit aw_pending;
-  bit w_pending;
+  int aw_pending;
+  int w_pending;
+  int b_pending;
   bit ar_pending;
-  bit b_pending;
   bit r_pending;
+  int aw_taken;
+  int w_taken;
+  int b_taken;
+  int writes;
   int aw_wait;
   int w_wait;
+  int b_wait;
   bit b_stalled;
   bit r_stalled;
   logic [1:0] b_held;
@@ -66,8 +75,13 @@ module axil_master (
     ar_pending = 0;
     b_pending = 0;
     r_pending = 0;
+    aw_taken = 0;
+    w_taken = 0;
+    b_taken = 0;
+    writes = 0;
     aw_wait = 0;
     w_wait = 0;
+    b_wait = 0;
     b_stalled = 0;
     r_stalled = 0;
     b_held = '0;
@@ -113,6 +127,7 @@ module axil_master (
         ar_pending = 0;
         b_pending = 0;
         r_pending = 0;
+        b_wait = 0;
         b_stalled = 0;
         r_stalled = 0;
         axil_awvalid <= 1'b0;
@@ -135,10 +150,12 @@ module axil_master (
         // responses before handshakes, so a response in the cycle of its own
         // request is caught
         if (axil_bvalid && axil_bready) begin
-          if (!b_pending || aw_pending || w_pending)
+          if (b_pending == 0 || b_taken >= aw_taken || b_taken >= w_taken)
             violation("write response without a write");
-          b_pending = 0;
-          write_resp <= axil_bresp;
+          else
+            b_pending = b_pending - 1;
+          b_taken = b_taken + 1;
+          write_resp <= write_resp | axil_bresp;
         end
         if (axil_rvalid && axil_rready) begin
           if (!r_pending || ar_pending)
@@ -148,20 +165,26 @@ module axil_master (
           read_resp <= axil_rresp;
         end
 
-        // handshakes
+        // handshakes, each offering the next address or data of a burst
         if (axil_awvalid && axil_awready) begin
-          aw_pending = 0;
+          aw_pending = aw_pending - 1;
+          aw_taken = aw_taken + 1;
           aw_edge <= control_edges;
+          if (aw_pending > 0)
+            axil_awaddr <= more_addr[aw_taken - 1];
         end
         if (axil_wvalid && axil_wready) begin
-          w_pending = 0;
+          w_pending = w_pending - 1;
+          w_taken = w_taken + 1;
           w_edge <= control_edges;
+          if (w_pending > 0)
+            axil_wdata <= more_data[w_taken - 1];
         end
         if (axil_arvalid && axil_arready) begin
           ar_pending = 0;
           ar_edge <= control_edges;
         end
-        if (busy && !aw_pending && !w_pending && !ar_pending && !b_pending && !r_pending) begin
+        if (busy && aw_pending == 0 && w_pending == 0 && !ar_pending && b_pending == 0 && !r_pending) begin
           busy = 0;
           done <= active;
         end
@@ -171,28 +194,38 @@ module axil_master (
           active = request;
           busy = 1;
           aborted <= 1'b0;
-          aw_pending = do_write;
-          w_pending = do_write;
-          b_pending = do_write;
+          writes = do_write ? (write_count > 1 ? write_count : 1) : 0;
+          aw_pending = writes;
+          w_pending = writes;
+          b_pending = writes;
           ar_pending = do_read;
           r_pending = do_read;
+          aw_taken = 0;
+          w_taken = 0;
+          b_taken = 0;
+          write_resp <= 2'b00;
           aw_wait = aw_delay;
           w_wait = w_delay;
+          b_wait = b_delay;
           axil_awaddr <= write_addr;
           axil_wdata <= write_data;
           axil_wstrb <= write_strobe;
           axil_araddr <= read_addr;
         end
 
-        axil_awvalid <= aw_pending && aw_wait == 0;
-        axil_wvalid <= w_pending && w_wait == 0;
+        axil_awvalid <= aw_pending > 0 && aw_wait == 0;
+        axil_wvalid <= w_pending > 0 && w_wait == 0;
         axil_arvalid <= ar_pending;
         if (aw_wait > 0)
           aw_wait = aw_wait - 1;
         if (w_wait > 0)
           w_wait = w_wait - 1;
 
-        if (ready_random) begin
+        if (b_wait > 0) begin
+          b_wait = b_wait - 1;
+          axil_bready <= 1'b0;
+          axil_rready <= !ready_random || $urandom_range(3) != 0;
+        end else if (ready_random) begin
           axil_bready <= $urandom_range(3) != 0;
           axil_rready <= $urandom_range(3) != 0;
         end else begin

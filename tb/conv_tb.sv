@@ -242,6 +242,10 @@ module conv_tb;
   logic [7:0] m_read_addr = '0;
   int m_aw_delay = 0;
   int m_w_delay = 0;
+  int m_b_delay = 0;
+  int m_write_count = 1;
+  logic [7:0] m_more_addr [3];
+  logic [31:0] m_more_data [3];
   int m_done;
   logic m_aborted;
   logic [31:0] m_read_data;
@@ -269,6 +273,10 @@ module conv_tb;
     .read_addr    (m_read_addr),
     .aw_delay     (m_aw_delay),
     .w_delay      (m_w_delay),
+    .b_delay      (m_b_delay),
+    .write_count  (m_write_count),
+    .more_addr    (m_more_addr),
+    .more_data    (m_more_data),
     .done         (m_done),
     .aborted      (m_aborted),
     .read_data    (m_read_data),
@@ -636,6 +644,26 @@ module conv_tb;
 
   task automatic axil_write(input logic [7:0] addr, input logic [31:0] data);
     register_op(OP_WRITE, addr, data, '0, '0, "write");
+  endtask
+
+  // Three writes whose address and data streams run on their own, so the
+  // data of one write waits at wready while the write before it is still
+  // open. The master waits for exactly three responses and counts any other
+  // as a violation.
+  task automatic axil_write_burst(input logic [7:0] addr [3], input logic [31:0] data [3],
+                                  input int aw_delay, input int b_delay);
+    m_write_count <= 3;
+    m_more_addr[0] <= addr[1];
+    m_more_addr[1] <= addr[2];
+    m_more_data[0] <= data[1];
+    m_more_data[1] <= data[2];
+    m_b_delay <= b_delay;
+    op_aw_delay <= aw_delay;
+    op_w_delay <= 0;
+    register_op(OP_WRITE, addr[0], data[0], '0, '0, "write burst");
+    m_write_count <= 1;
+    m_b_delay <= 0;
+    op_aw_delay <= 0;
   endtask
 
   task automatic axil_read(input logic [7:0] addr, output logic [31:0] data);
@@ -1208,14 +1236,40 @@ module conv_tb;
                      fault_stall, clean_stall));
   endtask
 
+  // A pointwise packet for the set in use follows the first feature beat.
+  // Only its header is taken while the frame runs.
   task automatic test_backpressure();
+    int length;
+    int taken;
+    if (frames != 1 || wgt_total != wgt_early)
+      fail("backpressure case must be one frame with all its weights ahead of it");
     power_up();
     res_mode <= 1;
     res_ready_percent <= 60;
     res_hold_at <= res_total - row_beats;
-    play_case(fault_value, 10, 20);
+    build_packet(WGT_EXTRA, 2, int'(layer[0][9:8]), cin[0], 2 * cin[0], length);
+
+    results_start();
+    run_job(JOB_PROLOGUE, fault_value, "");
+    wgt_start(0, wgt_early, 20);
+    settle();
+    wait_weights(wgt_early);
+    feat_start(0, feat_total, 10);
+    settle();
+    wait_features(1);
+    wgt_start(WGT_EXTRA, WGT_EXTRA + length, 20);
+    wait_features(feat_total);
+    wait_results(res_total - row_beats);
+    settle();
     if (!res_hold_done)
       fail("res_tready was never held low at the last row");
+    repeat (HOLD_CYCLES / 2) @(posedge clk);
+    taken = wgt_index - WGT_EXTRA;
+    if (taken != 1)
+      fail($sformatf("%0d beats of a packet for the pointwise set in use taken while the frame runs", taken));
+    wait_results(res_total);
+    settle();
+    wait_weights(WGT_EXTRA + length);
     check_end();
   endtask
 
@@ -1399,6 +1453,8 @@ module conv_tb;
   task automatic test_register_file();
     logic [31:0] value;
     logic [31:0] other;
+    logic [7:0] burst_addr [3];
+    logic [31:0] burst_data [3];
 
     run_job(JOB_RESET_VALUES, 32'h0, "after power-up");
     for (int addr = 'h2c; addr <= 'hfc; addr += 4)
@@ -1414,6 +1470,21 @@ module conv_tb;
     end
     op_aw_delay <= 0;
     op_w_delay <= 0;
+
+    // overlapped writes, data ahead of the address and then with bready held low
+    burst_addr[0] = REG_LAYER;
+    burst_addr[1] = REG_HEIGHT;
+    burst_addr[2] = REG_FAULT;
+    for (int order = 0; order < 2; order++) begin
+      burst_data[0] = $urandom & MASK_LAYER;
+      burst_data[1] = $urandom & MASK_HEIGHT;
+      burst_data[2] = $urandom & MASK_FAULT & ~32'h1;
+      axil_write_burst(burst_addr, burst_data, order == 0 ? 4 : 0, order == 0 ? 0 : 10);
+      expect_reg(REG_LAYER, MASK_LAYER, burst_data[0], $sformatf("LAYER after write burst %0d", order));
+      expect_reg(REG_HEIGHT, MASK_HEIGHT, burst_data[1], $sformatf("HEIGHT after write burst %0d", order));
+      expect_reg(REG_FAULT, MASK_FAULT, burst_data[2], $sformatf("FAULT after write burst %0d", order));
+    end
+
     m_write_strobe <= 4'h0;
     value = $urandom & MASK_HEIGHT;
     axil_write(REG_HEIGHT, value);
