@@ -52,5 +52,44 @@ catch:
    rtl/conv_wgt.sv:141    constant inverted in 'want = 1'b0'
    rtl/conv_check.sv:235  open_unc[2] stuck at 0 in update_first
 
-Each needs a better test. The mutation check of conv_part has not been
-run yet.
+Run M2 repeats the check at both levels after the bench gained write
+bursts on AXI4-Lite (data ahead of the address, bready held low), a
+pointwise packet into the set in use during the backpressure run, and
+fault cases in partitions 0 and 2. Four of the six survivors are caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - time
+   * - conv_top
+     - 28 of 30
+     - 19 of 20
+     - 738 s
+   * - conv_part
+     - 28 of 30
+     - 15 of 20
+     - 215 s
+
+Survivors that remain, each without a test that catches it:
+
+* conv_top 6 (rtl/part_linebuf.sv:310, ring_valid bit 0 stuck at 1 in
+  u_part1's retire mask): a retire then writes a group-0 word that never
+  arrived. Partition 1 has no padding column, group 0 of a column always
+  arrives first, and a probe saw the condition in none of the twelve runs.
+* conv_top 93 (rtl/part_seq.sv:73, 'cin > C'): the partition's own pixel
+  spacing. The top already spaces commands and the window fetch takes
+  CIN + 1 cycles, so the start signal is the same in every cycle. This was
+  argued from the code, not proved.
+* conv_top 10 (rtl/conv_check.sv:336): COL_FIRST bit 0 of a PIXEL entry in
+  partition 7; no case gives an odd first uncorrected column.
+* conv_part 17, 24, 90, 94, 99, 107 and 108: a halo slot's reset value, the
+  tap flag cleared with the other bank, a group valid bit in the mid-row
+  lookup, window updates without a step, the spacing counter, a spurious
+  tap-write on a flush, and the notice queue's write pointer. For each the
+  argument that no port can see it was made from the code and from probes in
+  the twelve runs; for 99 (notice queue) it is the weakest, because a model
+  of the queue loses a notice when notice traffic nearly saturates the
+  retire engine.

@@ -43,7 +43,14 @@ among them wd_in pins of the line buffer. The limit for this stage is 45 ps
      - 107
      - 913
 
-Utilisation is 55.1% of the core with macros (49.4% of the area the macros
+Run P2 is the same flow after setup repair was given the whole TNS
+(place.tcl), on the RTL of the same partition. It closes the stage::
+
+   worst slack max 1.88
+   tns max 0.00
+   worst slack min 11.49
+
+The picture above is of P2. In P1, utilisation was 55.1% of the core with macros (49.4% of the area the macros
 leave), against the plan's 53% start. Cell mix: 83.3% RVT, 15.7% LVT, 0.9%
 SLVT. Not checked yet: routing congestion, the clock tree, and hold after
 the tree.

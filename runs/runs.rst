@@ -70,3 +70,43 @@ Overflow and DRC counts come from routing, which no run has reached yet.
      - not routed
      - 69,186 cells, 10,610 um2, 55.1%
      - conv_part_place.rst
+   * - P2
+     - conv_part
+     - placement, setup repair to the full TNS
+     - +1.9
+     - 0
+     - +11.5
+     - not routed
+     - not routed
+     - 69,375 cells, 10,581 um2, 55.0%
+     - conv_part_place.rst
+   * - P3
+     - conv_top
+     - placement with the eight P2 copies
+     - +8.2
+     - 0
+     - +8.2
+     - not routed
+     - not routed
+     - 25,357 cells, 4,332 um2 in the channels
+     - conv_top_place.rst
+   * - M2
+     - both
+     - mutants after the bench's new tests
+     -
+     -
+     -
+     -
+     -
+     - top 28 of 30 and 19 of 20, partition 28 of 30 and 15 of 20
+     - bench.rst
+   * - E1
+     - both
+     - signoff --early (P1 database, top synthesis)
+     -
+     -
+     -
+     -
+     -
+     - lock, sdc, constrained, exceptions and taps pass
+     - conv_top_place.rst
