@@ -1,0 +1,111 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(KIT)/grade.tcl
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+set memories {fakeram_256x64 fakeram7_64x28 fakeram7_64x256 fakeregfile_32x46}
+
+proc read_physical {} {
+  global platform memories level
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach memory $memories {
+    read_lef $platform/lef/$memory.lef
+  }
+  if {$level eq "conv_top"} {
+    read_lef $::env(PART_VIEWS)/conv_part.lef
+  }
+}
+
+# standard cells first, so that the session takes their units (ps, fF)
+proc read_timing {{corner SS}} {
+  global kit_libs kit_macro_libs level
+  foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
+    read_liberty $lib
+  }
+  if {$level eq "conv_top"} {
+    read_liberty $::env(PART_VIEWS)/conv_part_$corner.lib
+  }
+}
+
+# a constraint that matches nothing stops the flow
+proc read_constraints {{mode func}} {
+  global level platform
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename $command ::flow_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [flow_COMMAND {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc constraints/$level.$mode.sdc} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::flow_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+  source $platform/setRC.tcl
+
+  # the platform gives M8 and M9 no resistance, which stops any drop analysis of the top's mesh
+  if {$level eq "conv_top"} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+  }
+}
+
+# cells that the flow never adds
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQNx1* DHL* DLL*}
+}
+
+# boxes for the layout picture, by kind of cell
+proc write_picture_boxes {path} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  set die [$block getDieArea]
+  puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    puts $channel "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+      set kind flop
+    } elseif {[string match ICG* $name]} {
+      set kind gate
+    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+      set kind buffer
+    } elseif {[string match TAPCELL* $name]} {
+      continue
+    } else {
+      set kind logic
+    }
+    set box [$inst getBBox]
+    puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        puts $channel "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  close $channel
+}

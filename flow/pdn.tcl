@@ -1,0 +1,75 @@
+source flow/load.tcl
+read_db $out/scan.odb
+read_timing
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+if {$level eq "conv_part"} {
+  # rails, M5 and M6 straps, supply pins on M6
+  define_pdn_grid -name core -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # memory supply pins are M4 bars, reached from the M5 straps
+  define_pdn_grid -name memories -macro -cells $memories -halo {1.08 1.08 1.08 1.08}
+  add_pdn_connect -grid memories -layers {M4 M5}
+} else {
+  # rails in the channels, M7 straps over everything, M8 and M9 mesh
+  define_pdn_grid -name core -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # default via arrays between these straps break the cut spacing rules
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # partitions bring their supply on M6
+  define_pdn_grid -name partitions -macro -cells conv_part -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+
+# pdngen also pins the rail and strap ends that touch the die edge, so the partition keeps only its M6 supply pins
+if {$level eq "conv_part"} {
+  set strap_layer [[[ord::get_db] getTech] findLayer M6]
+  foreach net {VDD VSS} {
+    foreach term [[[ord::get_db_block] findNet $net] getBTerms] {
+      set boxes {}
+      foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[$box getTechLayer] eq $strap_layer} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        odb::dbBPin_destroy $pin
+      }
+      foreach box $boxes {
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $strap_layer {*}$box
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/pdn.odb

@@ -1,0 +1,77 @@
+yosys -import
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+set rtl $::env(RTL)
+source $::env(KIT)/grade.tcl
+
+# standard cells and memories as black boxes
+foreach lib [concat $kit_libs(SS) $kit_macro_libs] {
+  read_liberty -lib $lib
+}
+
+# the partition is a black box at the top, and the clock gate wrapper is mapped to the kit's gate
+set blackboxes {--blackboxed-module cell_clkgate}
+if {$level eq "conv_top"} {
+  lappend blackboxes --blackboxed-module conv_part
+}
+read_slang --top $level {*}$blackboxes {*}$rtl
+hierarchy -check -top $level
+chformal -remove
+delete t:\$print
+techmap -map flow/cell_map.v t:cell_clkgate
+
+# the partition's black box carries its local parameters, which its own netlist does not have
+if {$level eq "conv_top"} {
+  set cells [tee -q -s result.string dump t:conv_part]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $name t:conv_part
+  }
+}
+
+# generic synthesis
+synth -top $level -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt_clean -purge
+
+# flops named after their registers, so that paths can be read
+yosys rename -wire -suffix _reg {t:$_*FF*}
+
+# clock gates and flip-flops, RVT only
+set seq_lib [lsearch -inline $kit_libs(SS) *SEQ_RVT*]
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+set flop_dont_use {}
+foreach cell {DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRHQNx1* SDF* ICG* DHL* DLL*} {
+  lappend flop_dont_use -dont_use $cell
+}
+dfflibmap -liberty $seq_lib {*}$flop_dont_use
+opt
+
+# logic on RVT and LVT, full adders left to abc
+# SLVT is kept for timing repair, because abc takes it for a third of the cells and more.
+set cell_dont_use {}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFF* DHL* DLL* FAx1* HAxp5* TIE*} {
+  lappend cell_dont_use -dont_use $cell
+}
+set liberty_args {}
+foreach lib $kit_libs(SS) {
+  lappend liberty_args -liberty $lib
+}
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $channel "set_load 3.898"
+close $channel
+setundef -zero
+abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
+  {*}$liberty_args {*}$cell_dont_use -constr $constraints -D $::env(PERIOD_PS)
+
+# netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+opt_clean -purge
+check -assert -mapped
+
+tee -o $out/synth_cells.rpt stat {*}$liberty_args {*}[concat {*}[lmap lib $kit_macro_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
