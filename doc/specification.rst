@@ -733,9 +733,12 @@ Clock tree
 ~~~~~~~~~~
 
 The clock pin is at the southwest corner. The top trunk runs up the west
-margin on M7 (127 um) and east along the spine on M6 (254 um) to the die
-centre, which is the H-tree root. From there a balanced tree runs along the
-spine to the eight partition clock pins (about 197 um). The divider's
+margin on M7 (about 168 um) and east along the spine on M6 (about 335 um)
+to the die centre, which is the H-tree root. From there a balanced tree
+runs along the spine to the eight partition clock pins (about 250 um). These
+lengths are for the 670 by 335 um die; the trunk estimate below was made
+for the plan's 508 by 254 um die and must be made again with the clock
+tree. The divider's
 cell_clkgate is fed at the root, so the control tree shares the whole trunk
 with the core tree and both track each other across corners. Top registers
 hang on taps balanced to the partitions' leaf arrival. Inside a partition
@@ -791,12 +794,11 @@ side follows from its starting utilization of 53%:
    macros = 702 + 3 x 88 + 1,556 + 2 x 102 = 2,726 um2
    P      = sqrt((cell area + 2,726 um2) / 0.53), rounded up to whole rows (0.27 um)
 
-.. note::
-
-   The first synthesis of conv_part gives the cell area that fixes P. It is
-   being run as this is written, and until its figure is entered here the
-   floorplan uses the estimate of about 4,200 um2 of cells, which gives
-   P of about 115 um.
+The plan's estimate of about 4,200 um2 of cells gave P of about 115 um.
+The first synthesis gave far more, 11,689 um2 at C = 12, for which the
+formula gives 165 um. The flow uses P = 155.52 um (PART_SIDE in the
+Makefile), which placement fills to 55.0% with the macros, scan flops and
+repair buffers in, so the partition starts 2 points above the plan's 53%.
 
 With channels of 12 um between partitions and margins of 6 um at the die
 edges, the die is exactly twice as wide as it is high.
@@ -806,22 +808,22 @@ edges, the die is exactly twice as wide as it is high.
 
    * - quantity
      - rule
-     - at P = 115 um
+     - at P = 155.52 um
    * - die width
      - 4P + 3 x 12 + 2 x 6 = 4P + 48
-     - 508 um
+     - 670.08 um
    * - die height
      - 2P + 12 + 2 x 6 = 2P + 24
-     - 254 um
+     - 335.04 um
    * - partition k, k = 0 to 3
      - at (6 + k (P + 12), 6), R0
-     - x = 6, 133, 260, 387
+     - x = 6, 173.5, 341.0, 508.6
    * - partition k, k = 4 to 7
      - at (6 + (k - 4)(P + 12), P + 18), MX
-     - y = 133
+     - y = 173.5
    * - spine channel
      - y = P + 6 to P + 18
-     - 121 to 133 um
+     - 161.5 to 173.5 um
 
 The central east-west channel is the spine. conv_dist stands at its west
 end beside the feature and weight pins, and conv_merge and conv_check at its
@@ -910,24 +912,25 @@ at about 0.75 uW a cell at 1.1 GHz, clock tree included:
 
 .. code-block:: text
 
-   partition   7 x 2 mW + 30,000 x 0.75 uW = 36.5 mW on 115 x 115 um = 2.8 W/mm2
-   unit        8 x 36.5 mW + 16,000 x 0.75 uW = 304 mW on 508 x 254 um = 2.4 W/mm2
+   partition   7 x 2 mW + 69,400 x 0.75 uW = 66 mW on 155.5 x 155.5 um = 2.7 W/mm2
+   unit        8 x 66 mW + 25,400 x 0.75 uW = 547 mW on 670 x 335 um = 2.4 W/mm2
 
 M9 is thin (about 0.4 ohm a square), so the spreading of each bump's
-current into the mesh dominates the drop. For a mesh of this kind with bumps
-50 um apart per rail at 1.6 W/mm2, the drop is about 2.7% when each bump is
+current into the mesh dominates the drop. The sign-off tool's notes on
+closing report, for an ASAP7 mesh of this kind with bumps 50 um apart per
+rail at 1.6 W/mm2, a drop of about 2.7% when each bump is
 a single source point and about 1.3% when the source points lie along the
 straps under a 16 um pad. The drop scales with power density times the
 square of the pitch (slightly less, since the spreading term shrinks with
-the pitch), so at 2.8 W/mm2 with pad sources:
+the pitch), so at 2.7 W/mm2 with pad sources:
 
 .. code-block:: text
 
-   pitch 50 um   1.3% x 2.8/1.6 x (50/50)^2 = 2.3%
-   pitch 40 um   1.3% x 2.8/1.6 x (40/50)^2 = 1.5%
+   pitch 50 um   1.3% x 2.7/1.6 x (50/50)^2 = 2.2%
+   pitch 40 um   1.3% x 2.7/1.6 x (40/50)^2 = 1.4%
 
 Bumps of each rail are placed on a 40 um grid, VDD and VSS offset by half a
-pitch in both directions, about 80 a rail and 6 mA a bump. This leaves 0.5%
+pitch in both directions, about 140 a rail and 6 mA a bump. This leaves 0.5%
 of the top's share for M7 and the vias down to the partition pins. The IR
 analysis enters each bump as source points on its rail's M9 straps under
 the 16 um pad, since a single point would give about 3.0% at this pitch.
