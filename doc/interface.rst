@@ -124,7 +124,9 @@ previous frame's last beat, and only while CTRL.EN is 1. At that beat the
 core loads LAYER and HEIGHT into its own frame registers, and the frame
 uses those values to its end, whatever is written to the registers
 meanwhile. The first beat of a new frame is accepted only once every
-result group of the previous frame has passed its verdict.
+result group of the previous frame has passed its verdict and 31 further
+core cycles have passed, in which the partitions finish writing the last
+row into their line buffers.
 
 Weight stream
 ~~~~~~~~~~~~~
