@@ -93,3 +93,10 @@ Survivors that remain, each without a test that catches it:
   the twelve runs; for 99 (notice queue) it is the weakest, because a model
   of the queue loses a notice when notice traffic nearly saturates the
   retire engine.
+
+Run C1 is ``bash .ci/run`` in a fresh clone with an empty HOME. It passed
+in 21.5 minutes: the model's tests, the regeneration of the cases, the
+documents, lock, design, bench and mutants at both levels (about 5 and 12
+minutes, side by side), conv_part through global placement with the
+floorplan check (about 13 minutes with synthesis), and the early sign-off
+of both levels. The aim of 20 minutes is missed by 1.5 minutes.

@@ -110,3 +110,13 @@ Overflow and DRC counts come from routing, which no run has reached yet.
      -
      - lock, sdc, constrained, exceptions and taps pass
      - conv_top_place.rst
+   * - C1
+     - both
+     - .ci/run from a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     - passed in 21.5 minutes (aim 20)
+     - bench.rst
