@@ -1,6 +1,5 @@
 THREADS ?= 8
-ROUTE_THREADS ?= 12
-PLACE_DENSITY ?= 0.60
+ROUTE_THREADS ?= 10
 MAX_FANOUT ?= 16
 PERIOD_PS := 909
 
@@ -16,12 +15,15 @@ STAGE := flow/stage.sh
 PART_RTL := rtl/conv_pkg.sv $(sort $(wildcard rtl/mem_*.sv rtl/part_*.sv rtl/cell_*.sv)) rtl/conv_part.sv
 TOP_RTL := rtl/conv_pkg.sv $(sort $(wildcard rtl/mem_*.sv rtl/part_*.sv rtl/cell_*.sv)) $(filter-out rtl/conv_pkg.sv,$(sort $(wildcard rtl/conv_*.sv)))
 
+# Global-route derating is given as layer:adjustment pairs. M1 is the cells' own layer and M2 carries the rails,
+# so M2 is derated more than the layers above.
 PART_ENV := LEVEL=conv_part OUT=$(PART) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=$(PERIOD_PS) \
-  PART_SIDE=$(PART_SIDE) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) \
-  SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6
+  PART_SIDE=$(PART_SIDE) PLACE_DENSITY=0.60 PLACE_PADDING=0 MAX_FANOUT=$(MAX_FANOUT) \
+  SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 GROUTE_ADJUST=M2:0.5,M3-M6:0.25 GROUTE_ITERATIONS=5 DROUTE_ITERATIONS=20
 TOP_ENV := LEVEL=conv_top OUT=$(TOP) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=$(PERIOD_PS) \
-  PART_SIDE=$(PART_SIDE) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PART_VIEWS=$(VIEWS)
+  PART_SIDE=$(PART_SIDE) PLACE_DENSITY=0.60 PLACE_PADDING=0 MAX_FANOUT=$(MAX_FANOUT) \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PART_VIEWS=$(VIEWS) GROUTE_ADJUST=M2:0.5,M3-M7:0.25 GROUTE_ITERATIONS=5 \
+  DROUTE_ITERATIONS=20
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -215,7 +217,7 @@ xprop:
 CHECKS := build/checks
 FLAT_ENV := KIT=$(KIT) PART_OUT=build/signoff/conv_part TOP_OUT=build/signoff/conv_top
 
-checks:
+checks-layout:
 	@mkdir -p $(CHECKS); status=0; \
 	env CHECK_DB=$(PART)/final.odb CHECK_REPORT=$(CHECKS)/conv_part_clock_layers.txt $(OPENROAD) checks/clock_layers.tcl || status=1; \
 	env CHECK_DB=$(TOP)/final.odb CHECK_REPORT=$(CHECKS)/conv_top_clock_layers.txt $(OPENROAD) checks/clock_layers.tcl || status=1; \
@@ -225,21 +227,43 @@ checks:
 	  env $(FLAT_ENV) CORNER=$$corner MODE=$$mode sta -no_init -threads $(THREADS) -exit checks/flat_timing.tcl || status=1; \
 	done; done; \
 	env $(FLAT_ENV) CORNER=SS MODE=func sta -no_init -threads $(THREADS) -exit checks/clock_insertion.tcl || status=1; \
-	$(MAKE) --no-print-directory scan-sim-part scan-sim-top xprop || status=1; \
 	exit $$status
 
-.PHONY: checks
+sims:
+	@status=0; $(MAKE) --no-print-directory -k scan-sim-part scan-sim-top xprop || status=1; exit $$status
 
-# the whole sign-off: both levels from the sources to GDS, the sign-off command at each level and the own checks
-SIGNOFF_JOBS ?= 8
-
-signoff: handoff check-sources
-	mkdir -p build/signoff
-	status=0; \
-	signoff run signoff/conv_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/conv_part || status=1; \
-	signoff run signoff/conv_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/conv_top || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+checks:
+	@status=0; $(MAKE) --no-print-directory checks-layout || status=1; $(MAKE) --no-print-directory sims || status=1; \
 	exit $$status
+
+.PHONY: checks checks-layout sims
+
+# The whole sign-off: both levels from the sources to GDS, the sign-off command at each level and the own checks.
+# The partition's sign-off run and the scan simulations go alongside the top's build, and each result is kept in a
+# status file, so that every part runs and the target fails at the end if any of them missed.
+SIGNOFF_JOBS ?= 4
+STATUS := build/signoff/status
+
+signoff-part: views-part
+	@mkdir -p $(STATUS)
+	signoff run signoff/conv_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/conv_part; echo $$? > $(STATUS)/conv_part
+
+signoff-top: handoff check-sources
+	@mkdir -p $(STATUS)
+	signoff run signoff/conv_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/conv_top; echo $$? > $(STATUS)/conv_top
+
+signoff-sims: views-part gds-top
+	@mkdir -p $(STATUS)
+	$(MAKE) --no-print-directory sims; echo $$? > $(STATUS)/sims
+
+signoff:
+	rm -rf $(STATUS)
+	$(MAKE) --no-print-directory -j 3 signoff-part signoff-top signoff-sims
+	$(MAKE) --no-print-directory checks-layout; echo $$? > $(STATUS)/checks
+	@for part in conv_part conv_top sims checks; do echo "$$part: exit $$(cat $(STATUS)/$$part)"; done
+	@! grep -qv '^0$$' $(STATUS)/*
+
+.PHONY: signoff-part signoff-top signoff-sims
 
 .PHONY: views-top sources check-sources handoff signoff
 

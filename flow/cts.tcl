@@ -1,9 +1,10 @@
 source flow/load.tcl
 file mkdir $out/reports
 read_db $out/place.odb
-read_timing
+read_timing {SS FF}
 read_constraints
 set_flow_dont_use
+set_flow_padding
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
@@ -268,10 +269,14 @@ if {[llength $partition_pins]} {
   unset_propagated_clock [all_clocks]
 }
 
-# Trunks, the clock nets that span more than 25 um, take double width and spacing.
+# Trunks, the clock nets that span more than 25 um, take double width and spacing. M5 keeps its own width, since
+# a double-width M5 wire breaks its rect-only, bend and width rules at every via and jog.
 set widths {}
 foreach name $trunk_layers {
   set layer [$tech findLayer $name]
+  if {$name eq "M5"} {
+    continue
+  }
   lappend widths $name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $widths

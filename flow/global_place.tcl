@@ -5,6 +5,7 @@ read_timing
 read_constraints
 balance_partitions_ideal
 set_flow_dont_use
+set_flow_padding
 
 # A fanout limit makes repair_design build a tree, not a chain, on the scan enable and the other wide nets.
 set_max_fanout $::env(MAX_FANOUT) [current_design]

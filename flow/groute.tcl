@@ -1,7 +1,7 @@
 source flow/load.tcl
 file mkdir $out/reports
 read_db $out/cts.odb
-read_timing
+read_timing {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -9,18 +9,21 @@ set_flow_dont_use
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set reports $out/reports
+set_flow_padding
 
-# M1 is the cells' own layer and M2 carries the rails' straps, so both are derated more than the layers above
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-[lindex [split $::env(SIGNAL_LAYERS) -] 1] 0.25
-# Overflow that 5 rounds leave is reported and left to the detailed router, so that a congested top still
+# capacity derating by layer, a setting of each level
+foreach setting [split $::env(GROUTE_ADJUST) ,] {
+  set_global_routing_layer_adjustment {*}[split $setting :]
+}
+# Overflow that the last round leaves is reported and left to the detailed router, so that a congested top still
 # reaches a routed database whose faults can be read.
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
+global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
 
-# repair on global-route parasitics, setup in the functional mode and hold in both modes
-set_case_analysis 0 [get_ports scan_en]
+# repair on global-route parasitics: electrical first with scan_en free, so that its tree is repaired too, then
+# setup in the functional mode and hold in both modes
 estimate_parasitics -global_routing
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
 set_case_analysis 1 [get_ports scan_en]

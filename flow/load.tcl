@@ -21,14 +21,21 @@ proc read_physical {} {
   }
 }
 
-# standard cells first, so that the session takes their units (ps, fF)
-proc read_timing {{corner SS}} {
+# standard cells first, so that the session takes their units (ps, fF); with several corners each gets its own
+# views, and the memories' typical view serves every corner
+proc read_timing {{corners SS}} {
   global kit_libs kit_macro_libs level
-  foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {$level eq "conv_top"} {
-    read_liberty $::env(PART_VIEWS)/conv_part_$corner.lib
+  foreach corner $corners {
+    set flags [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
+      read_liberty {*}$flags $lib
+    }
+    if {$level eq "conv_top"} {
+      read_liberty {*}$flags $::env(PART_VIEWS)/conv_part_$corner.lib
+    }
   }
 }
 
@@ -60,6 +67,13 @@ proc read_constraints {{mode func}} {
   if {$level eq "conv_top"} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+  }
+}
+
+# placement padding in sites on both sides of every cell, a setting of each level
+proc set_flow_padding {} {
+  if {$::env(PLACE_PADDING) > 0} {
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
   }
 }
 

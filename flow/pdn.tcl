@@ -18,9 +18,12 @@ if {$level eq "conv_part"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # memory supply pins are M4 bars, reached from the M5 straps
+  # Memory supply pins are M4 bars. A register file draws about 8 mW through bars 6 um long, so the memories get
+  # M5 straps of their own at a fifth of the core pitch, each crossing every bar.
   define_pdn_grid -name memories -macro -cells $memories -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
 } else {
   # rails in the channels, M7 straps over everything, M8 and M9 mesh
   define_pdn_grid -name core -pins M9
