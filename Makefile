@@ -50,8 +50,8 @@ CHECK_DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
   groute-part route-part finish-part gds-part views-part synth-top floorplan-top scan-top pdn-top global-top stitch-top \
   place-top picture-top cts-top groute-top route-top finish-top gds-top ci-flow check-floorplan
 
-# The top's stages take the partition's views and GDS as files, so that the top can be rebuilt alone. Targets
-# that build both levels name the partition first.
+# The top's stages depend on the partition's views and GDS, which the partition's stages leave alone while their
+# own inputs are unchanged.
 all: views-part gds-top
 
 # graded kit
@@ -123,7 +123,7 @@ synth-top: kit
 	@$(STAGE) $(TOP)/synth "flow/synth.tcl flow/cell_map.v $(KIT)/grade.tcl $(TOP_RTL)" "$(TOP_SYNTH) RTL=$(TOP_RTL)" \
 	  env $(TOP_SYNTH) RTL="$(TOP_RTL)" yosys -c flow/synth.tcl
 
-floorplan-top: synth-top
+floorplan-top: synth-top views-part
 	@$(STAGE) $(TOP)/floorplan "flow/floorplan.tcl $(SESSION) $(TOP_SDC) $(TOP)/synth.v $(PART_VIEW_FILES)" "$(TOP_ENV)" \
 	  env $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl
 
@@ -164,7 +164,7 @@ finish-top: route-top
 	@$(STAGE) $(TOP)/finish "flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
 	  env $(TOP_ENV) $(OPENROAD) flow/finish.tcl
 
-gds-top: finish-top
+gds-top: finish-top gds-part
 	@$(STAGE) $(TOP)/gds "flow/stream.py $(TOP)/final.def $(PART)/final.gds $(VIEWS)/conv_part.lef" "$(KIT_LEFS) $(KIT_GDS)" \
 	  klayout -b -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd design=conv_top \
 	  -rd design_def=$(TOP)/final.def -rd lefs="$(KIT_LEFS) $(VIEWS)/conv_part.lef" \
