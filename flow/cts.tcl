@@ -1,7 +1,7 @@
 source flow/load.tcl
 file mkdir $out/reports
 read_db $out/place.odb
-read_timing {SS FF}
+read_timing [split $::env(REPAIR_CORNERS) ,]
 read_constraints
 set_flow_dont_use
 set_flow_padding
@@ -33,33 +33,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# At the top the partitions leave the tree as well. They get a trunk of their own from the clock pin to the die
-# centre and a balanced tree from there, timed against the top's registers with their insertion added.
-set partition_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "conv_part"} {
-    set iterm [$inst findITerm clk]
-    lappend partition_pins $iterm
-    $iterm disconnect
-  }
-}
-
-# The divider's clock gate leaves it too, since the tree builder delays a gate by the depth of its subtree. It is
-# fed from the clock pin, beside which its control registers stand.
-set divider [$block findInst u_clkrst.u_ctrl_gate.u_icg]
-if {$divider ne "NULL"} {
-  [$divider findITerm CLK] disconnect
-  replace_cell [$divider getName] ICGx4_ASAP7_75t_L
-}
-
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -balance_levels \
-  -apply_ndr none \
-  -repair_clock_nets
 
 # leaf nets below a clock net: nets that reach register clock pins
 proc leaf_nets {net} {
@@ -103,6 +76,15 @@ proc driver_of {net} {
   return ""
 }
 
+set tree_flags {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets}
+
+if {$level eq "conv_top"} {
+  source flow/cts_top.tcl
+} else {
+  clock_tree_synthesis {*}$tree_flags
+}
+
 # Each memory clock pin gets a buffer of its own beside the pin, driven from the net that feeds the nearest leaf
 # buffer, so the memory sits at the level of the flops without loading a leaf.
 set hung 0
@@ -142,132 +124,6 @@ foreach pair $memory_pins {
   incr hung
 }
 puts "$hung memory clock pins on buffers of their own"
-
-proc clock_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# mean latency of each branch, in ps: the top's core registers, the partitions' registers through their pins
-# with their own insertion, and the control registers
-proc branch_latencies {insertion} {
-  estimate_parasitics -placement
-  set found [::clock_arrival::latencies conv_part]
-  set means {}
-  foreach clock {core_clk ctrl_clk} {
-    set values {}
-    dict for {pin corners} [dict get $found $clock] {
-      lappend values [lindex [dict values $corners] 0]
-    }
-    lappend means [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  set partitions {}
-  foreach pin [get_pins u_part*/clk] {
-    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
-    lappend partitions [expr {[lindex [dict values $corners] 0] + $insertion * 1e-12}]
-  }
-  return [dict create registers [lindex $means 0] partitions [expr {1e12 * [tcl::mathop::+ {*}$partitions] / [llength $partitions]}] \
-    control [lindex $means 1]]
-}
-
-if {[llength $partition_pins]} {
-  set insertion [partition_insertion]
-  set clock_net [[$block findBTerm clk] getNet]
-  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
-  set die [$block getDieArea]
-  set centre_x [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
-  set centre_y [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
-
-  # trunk repeaters every 60 um, up the west margin and east along the spine
-  set points {}
-  for {set y [expr {$pin_y + 60.0}]} {$y < $centre_y} {set y [expr {$y + 60.0}]} {
-    lappend points [list 2.0 $y]
-  }
-  for {set x 2.0} {$x < $centre_x - 30.0} {set x [expr {$x + 60.0}]} {
-    lappend points [list $x [expr {$centre_y - 1.0}]]
-  }
-  lappend points [list [expr {$centre_x - 3.0}] [expr {$centre_y - 1.0}]]
-  set feed $clock_net
-  set index 0
-  foreach point $points {
-    set repeater [clock_buffer "clkbuf_trunk_$index" BUFx16f_ASAP7_75t_L {*}$point $feed]
-    set feed [[$repeater findITerm Y] getNet]
-    incr index
-  }
-
-  # Along the spine the trunk splits into a buffer for each half of the array and then a buffer for each column,
-  # which drives the clock pins of its south and north partitions from the same x.
-  set trunk_end $feed
-  set columns {}
-  for {set k 0} {$k < 4} {incr k} {
-    set box [[[$block findInst u_part$k] findITerm clk] getBBox]
-    lappend columns [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-  set spine_y [expr {$centre_y - 1.0}]
-  for {set half 0} {$half < 2} {incr half} {
-    set x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2}]
-    set quarter [clock_buffer "clkbuf_spine_half_$half" BUFx16f_ASAP7_75t_L $x $spine_y $trunk_end]
-    for {set k [expr {2 * $half}]} {$k < 2 * $half + 2} {incr k} {
-      set column [clock_buffer "clkbuf_spine_column_$k" BUFx16f_ASAP7_75t_L [lindex $columns $k] $spine_y \
-        [[$quarter findITerm Y] getNet]]
-      foreach part [list $k [expr {$k + 4}]] {
-        [[$block findInst u_part$part] findITerm clk] connect [[$column findITerm Y] getNet]
-      }
-    }
-  }
-
-  # The tree builder has already built the control subtree from the generated clock at the gate's output.
-  [$divider findITerm CLK] connect $clock_net
-
-  # Each branch that arrives early gets delay buffers at its root, beside the clock pin, until all three agree
-  # within 10 ps.
-  set_propagated_clock [all_clocks]
-  set roots [dict create partitions [list [[$block findInst clkbuf_trunk_0] findITerm A]] control [list [$divider findITerm CLK]]]
-  set others {}
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ni [list [$block findInst clkbuf_trunk_0] $divider]} {
-      lappend others $iterm
-    }
-  }
-  dict set roots registers $others
-  for {set round 0} {$round < 4} {incr round} {
-    set means [branch_latencies $insertion]
-    puts [format "round %d: top core registers %.1f ps, partition registers %.1f ps, control registers %.1f ps" $round \
-      [dict get $means registers] [dict get $means partitions] [dict get $means control]]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set added 0
-    dict for {branch mean} $means {
-      set gap [expr {$latest - $mean}]
-      if {$gap <= 10.0} {
-        continue
-      }
-      set feed $clock_net
-      set count [expr {max(1, int($gap / 25.0))}]
-      for {set i 0} {$i < $count} {incr i} {
-        set name [format "clkbuf_delay_%s_%d_%d" $branch $round $i]
-        set feed [[[clock_buffer $name BUFx4_ASAP7_75t_L 3.0 [expr {$pin_y + 3.0 + $i}] $feed] findITerm Y] getNet]
-      }
-      foreach iterm [dict get $roots $branch] {
-        $iterm disconnect
-        $iterm connect $feed
-      }
-      dict set roots $branch [list [[$block findInst [format "clkbuf_delay_%s_%d_0" $branch $round]] findITerm A]]
-      incr added
-    }
-    if {!$added} {
-      break
-    }
-  }
-  unset_propagated_clock [all_clocks]
-}
 
 # Trunks, the clock nets that span more than 25 um, take double width and spacing. M5 keeps its own width, since
 # a double-width M5 wire breaks its rect-only, bend and width rules at every via and jog.

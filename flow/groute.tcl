@@ -1,7 +1,7 @@
 source flow/load.tcl
 file mkdir $out/reports
 read_db $out/cts.odb
-read_timing {SS FF}
+read_timing [split $::env(REPAIR_CORNERS) ,]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

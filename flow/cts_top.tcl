@@ -1,0 +1,254 @@
+# The partitions leave the tree builder. They get a trunk of their own from the clock pin to the die centre and a
+# balanced tree from there, timed against the top's registers with their insertion added.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "conv_part"} {
+    set iterm [$inst findITerm clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# The divider's clock gate leaves it too, since the tree builder delays a gate by the depth of its subtree. It is
+# fed from the clock pin, beside which its control registers stand.
+set divider [$block findInst u_clkrst.u_ctrl_gate.u_icg]
+if {$divider ne "NULL"} {
+  [$divider findITerm CLK] disconnect
+  replace_cell [$divider getName] ICGx4_ASAP7_75t_L
+}
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# registers under a clock net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [string map {\\ {}} [$inst getName]]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set insertion [partition_insertion]
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+set die [$block getDieArea]
+set centre_x [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
+set centre_y [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
+set spine_y [expr {$centre_y - 1.0}]
+
+# Trunk repeaters beside the clock pin, so that the pin's driver sees one input, and then every 120 um, up the
+# west margin and east along the spine. A BUFx16f takes about 38 ps at SS while 120 um of trunk adds about 15 ps
+# of wire delay (0.5 r c L^2 on M6), so the longer step halves the buffers' share of the trunk's delay and keeps
+# its slew well inside the clock limit.
+set step 120.0
+set points [list [list 2.0 [expr {$pin_y + 1.0}]]]
+for {set y [expr {$pin_y + $step}]} {$y < $spine_y - 30.0} {set y [expr {$y + $step}]} {
+  lappend points [list 2.0 $y]
+}
+for {set x 2.0} {$x < $centre_x - 30.0} {set x [expr {$x + $step}]} {
+  lappend points [list $x $spine_y]
+}
+lappend points [list [expr {$centre_x - 3.0}] $spine_y]
+set feed $clock_net
+set index 0
+foreach point $points {
+  set repeater [clock_buffer "clkbuf_trunk_$index" BUFx16f_ASAP7_75t_L {*}$point $feed]
+  set feed [[$repeater findITerm Y] getNet]
+  incr index
+}
+
+# Along the spine the trunk splits into a buffer for each half of the array and then a buffer for each column,
+# which drives the clock pins of its south and north partitions from the same x.
+set trunk_end $feed
+set sources [list [list $trunk_end [expr {$centre_x - 3.0}] $spine_y]]
+set columns {}
+for {set k 0} {$k < 4} {incr k} {
+  set box [[[$block findInst u_part$k] findITerm clk] getBBox]
+  lappend columns [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+for {set half 0} {$half < 2} {incr half} {
+  set x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2}]
+  set quarter [clock_buffer "clkbuf_spine_half_$half" BUFx16f_ASAP7_75t_L $x $spine_y $trunk_end]
+  lappend sources [list [[$quarter findITerm Y] getNet] $x $spine_y]
+  for {set k [expr {2 * $half}]} {$k < 2 * $half + 2} {incr k} {
+    set column [clock_buffer "clkbuf_spine_column_$k" BUFx16f_ASAP7_75t_L [lindex $columns $k] $spine_y \
+      [[$quarter findITerm Y] getNet]]
+    lappend sources [list [[$column findITerm Y] getNet] [lindex $columns $k] $spine_y]
+    foreach part [list $k [expr {$k + 4}]] {
+      [[$block findInst u_part$part] findITerm clk] connect [[$column findITerm Y] getNet]
+    }
+  }
+}
+
+# The top's registers and clock gates hang on taps of the spine tree, each on the nearest spine buffer, with a
+# tap buffer at the group's centre, so that no register waits for a tree across the whole die.
+set trunk_root [[$block findInst clkbuf_trunk_0] findITerm A]
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || $iterm eq $trunk_root} {
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set best 0
+  set best_distance {}
+  for {set i 0} {$i < [llength $sources]} {incr i} {
+    lassign [lindex $sources $i] net source_x source_y
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  dict lappend groups $best [list $iterm $x $y]
+}
+set tree_nets {}
+set taps {}
+dict for {source members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  set count [llength $members]
+  set tap [clock_buffer "clkbuf_spine_tap_$source" BUFx16f_ASAP7_75t_L [expr {$sum_x / $count}] \
+    [expr {$sum_y / $count}] [lindex [lindex $sources $source] 0]]
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tree_nets [$tap_net getName]
+  dict set taps $source $tap
+  puts "tap $source: $count clock pins"
+}
+
+# every gated clock is listed too, since the tree builder builds only the nets that it is given
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+# The tree builder has no physical view for the dummy loads that it adds below listed nets, so it adds none.
+clock_tree_synthesis {*}$tree_flags -dont_use_dummy_load -clk_nets $tree_nets
+
+# the divider's gate is fed from the clock pin, beside which its control registers stand
+[$divider findITerm CLK] connect $clock_net
+
+# Each branch that arrives early gets delay buffers at its root until all agree within 10 ps: every tap, each
+# column's pair of partitions with their view's insertion added, and the control registers.
+set_propagated_clock [all_clocks]
+set branches [dict create]
+dict for {source tap} $taps {
+  set box [$tap getBBox]
+  dict set branches tap_$source [dict create roots [list [$tap findITerm A]] feed [[$tap findITerm A] getNet] \
+    x [ord::dbu_to_microns [$box xMin]] y [ord::dbu_to_microns [$box yMin]] \
+    registers [registers_below [[$tap findITerm Y] getNet]]]
+}
+for {set k 0} {$k < 4} {incr k} {
+  set column [$block findInst clkbuf_spine_column_$k]
+  set roots [list [[$block findInst u_part$k] findITerm clk] [[$block findInst u_part[expr {$k + 4}]] findITerm clk]]
+  dict set branches partitions_$k [dict create roots $roots feed [[$column findITerm Y] getNet] \
+    x [lindex $columns $k] y [expr {$spine_y + 2.0}] partitions [list u_part$k u_part[expr {$k + 4}]]]
+}
+dict set branches control [dict create roots [list [$divider findITerm CLK]] feed $clock_net x 3.0 y [expr {$pin_y + 3.0}]]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set found [::clock_arrival::latencies conv_part]
+  set arrivals [dict create]
+  dict for {clock pins} $found {
+    dict for {pin corners} $pins {
+      regsub {/[^/]*$} [string map {\\ {}} [get_full_name $pin]] {} register
+      dict set arrivals $register [expr {1e12 * [lindex [dict values $corners] 0]}]
+    }
+  }
+  set means [dict create]
+  dict for {branch setting} $branches {
+    set values {}
+    if {$branch eq "control"} {
+      dict for {pin corners} [dict get $found ctrl_clk] {
+        lappend values [expr {1e12 * [lindex [dict values $corners] 0]}]
+      }
+    } elseif {[dict exists $setting partitions]} {
+      foreach part [dict get $setting partitions] {
+        set corners [dict get [::clock_arrival::at_vertex [lindex [[get_pins $part/clk] vertices] 0] rise] core_clk]
+        lappend values [expr {1e12 * [lindex [dict values $corners] 0] + $insertion}]
+      }
+    } else {
+      foreach register [dict get $setting registers] {
+        if {[dict exists $arrivals $register]} {
+          lappend values [dict get $arrivals $register]
+        }
+      }
+    }
+    if {[llength $values]} {
+      dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  puts "round $round: [join [lmap {branch mean} $means {format {%s %.1f ps} $branch $mean}] {, }]"
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {branch mean} $means {
+    set gap [expr {$latest - $mean}]
+    if {$gap <= 10.0} {
+      continue
+    }
+    set setting [dict get $branches $branch]
+    set feed [dict get $setting feed]
+    set count [expr {max(1, int($gap / 25.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set name [format "clkbuf_delay_%s_%d_%d" $branch $round $i]
+      set buffer [clock_buffer $name BUFx4_ASAP7_75t_L [dict get $setting x] [expr {[dict get $setting y] + 1.0 + $i}] $feed]
+      set feed [[$buffer findITerm Y] getNet]
+    }
+    foreach iterm [dict get $setting roots] {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    dict set branches $branch roots [list [[$block findInst [format "clkbuf_delay_%s_%d_0" $branch $round]] findITerm A]]
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+unset_propagated_clock [all_clocks]
