@@ -114,7 +114,8 @@ for {set half 0} {$half < 2} {incr half} {
 }
 
 # The top's registers and clock gates hang on taps of the spine tree, each on the nearest spine buffer, with a
-# tap buffer at the group's centre, so that no register waits for a tree across the whole die.
+# tap buffer at the group's centre, so that no register waits for a tree across the whole die. The registers
+# beside the clock pin join the west column's tap, since a tap of their own needed about 400 ps of delay buffers.
 set trunk_root [[$block findInst clkbuf_trunk_0] findITerm A]
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -174,8 +175,9 @@ clock_tree_synthesis {*}$tree_flags -dont_use_dummy_load -clk_nets $tree_nets
 # the divider's gate is fed from the clock pin, beside which its control registers stand
 [$divider findITerm CLK] connect $clock_net
 
-# Each branch that arrives early gets delay buffers at its root until all agree within 10 ps: every tap, each
-# column's pair of partitions with their view's insertion added, and the control registers.
+# Each branch that arrives early gets delay buffers at its root, in four rounds: every tap, each column's pair of
+# partitions with their view's insertion added, and the control registers. The rounds do not settle within 10 ps,
+# since a delay buffer at a column's output also unloads that column's taps.
 set_propagated_clock [all_clocks]
 set branches [dict create]
 dict for {source tap} $taps {
