@@ -76,8 +76,10 @@ proc driver_of {net} {
   return ""
 }
 
+# The tree builder finds no physical view for the dummy loads that it would add once two corners are loaded, so
+# it adds none.
 set tree_flags {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets}
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load}
 
 if {$level eq "conv_top"} {
   source flow/cts_top.tcl

@@ -169,8 +169,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The tree builder has no physical view for the dummy loads that it adds below listed nets, so it adds none.
-clock_tree_synthesis {*}$tree_flags -dont_use_dummy_load -clk_nets $tree_nets
+clock_tree_synthesis {*}$tree_flags -clk_nets $tree_nets
 
 # the divider's gate is fed from the clock pin, beside which its control registers stand
 [$divider findITerm CLK] connect $clock_net
