@@ -109,7 +109,7 @@ A layer is one frame of H rows at CIN = 8G input channels.
    * - features, one row
      - 240 x G
    * - results, one row
-     - 30 x C (480 at C = 16)
+     - 30 x C (360 at C = 12)
    * - one packet, NCH channels
      - 1 + 2 x NCH (65 for a full set)
 

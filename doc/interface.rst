@@ -6,7 +6,7 @@ core clock (features in, weights in, results out), an AXI4-Lite register
 port and an interrupt on the control clock, and the scan ports. This
 document gives every port, stream format, register and arithmetic rule
 that a testbench needs. Sizes use C, the pointwise columns per partition
-(C = 16 in this design, read back in the ID register).
+(C = 12 in this design, read back in the ID register).
 
 Clocks and resets
 -----------------

@@ -10,10 +10,10 @@ eight times as u_part0 to u_part7, and partition k computes output columns
 joins it to the partitions, and the pins. Ports, stream formats, registers
 and arithmetic are given in Interface and are not repeated here.
 
-Sizes use C = 16 pointwise columns per partition, G channel groups of eight
+Sizes use C = 12 pointwise columns per partition, G channel groups of eight
 channels (G = 1 to 4, CIN = 8G) and the pixel period T = max(CIN, C) core
 cycles. The unit finishes one pixel group, eight output pixels of C
-channels, every T cycles. At CIN = 32 this is 8 x (9 + 16) = 200
+channels, every T cycles. At CIN = 32 this is 8 x (9 + 12) = 168
 multiply-adds a cycle.
 
 Units
@@ -103,8 +103,8 @@ In the same row each partition computes 30 pixels of 8G channel steps,
 which also takes 240 x G cycles when CIN >= C. A stream of one beat a cycle
 therefore keeps every partition computing one pixel-channel a cycle, and a
 step (one column to each partition, 8G beats) lasts exactly one pixel
-period when CIN >= C. At CIN = 8 the pixel period is C = 16 cycles, so the
-stream needs only half of its rate.
+period when CIN >= C. At CIN = 8 the pixel period is C = 12 cycles, so the
+stream needs only two thirds of its rate.
 
 The beats of steps 0 and 1 for partition k >= 1 are also stripe columns 30
 and 31 of partition k - 1, and conv_dist raises both partitions' feat_valid
@@ -122,8 +122,8 @@ whose set is in use by the frame in flight, and passes the payload beats to
 all partitions with wgt_tap, wgt_set, wgt_chan and wgt_half.
 
 Each pixel group leaves as C result beats, one output channel a beat, so
-the result stream is busy for C / T of the time, fully at CIN <= 16 and
-half at CIN = 32.
+the result stream is busy for C / T of the time, fully at CIN = 8, three
+quarters at CIN = 16 and three eighths at CIN = 32.
 
 Commands
 ~~~~~~~~
@@ -196,10 +196,10 @@ conv_dist (3). With the verdict at its limit of 12, L is about CIN + 33.
      - margin
    * - 1
      - 8
-     - 16
-     - 88
+     - 12
+     - 64
      - 41
-     - 47
+     - 23
    * - 2
      - 16
      - 16
@@ -219,8 +219,8 @@ conv_dist (3). With the verdict at its limit of 12, L is about CIN + 33.
      - 65
      - 95
 
-G = 2 is the tightest case. Six slots would give a limit of 4T - 8G = 48 at
-G = 2, below L, and eight also lets the slot be the column's low three bits.
+G = 1 is the tightest case. Six slots would give a limit of 4T - 8G = 40 at
+G = 1, below L, and eight also lets the slot be the column's low three bits.
 
 Halo columns 30 and 31 of row r + 1 arrive in steps 0 and 1 of that row but
 are read last by pixel (r, 29), almost a row later. By then the stream has
@@ -292,7 +292,7 @@ group's last beat has left. Full rate therefore needs room for every group
 between its issue and its last beat out. That time D is the command path
 (3), queue (1), channel steps (CIN), pipeline (about 8), output register and
 spine (2), verdict (4 more), the C beats themselves and the pin register
-(1), about CIN + 35 cycles.
+(1), about CIN + 31 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -302,29 +302,29 @@ spine (2), verdict (4 more), the C beats themselves and the pin register
      - D (estimate)
      - groups in flight, D / T rounded up
    * - 8
-     - 16
-     - 43
-     - 3
+     - 12
+     - 39
+     - 4
    * - 16
      - 16
-     - 51
-     - 4
+     - 47
+     - 3
    * - 24
      - 24
-     - 59
+     - 55
      - 3
    * - 32
      - 32
-     - 67
-     - 3
+     - 63
+     - 2
 
 The merge FIFO holds MERGE_GROUPS x C beats, with MERGE_GROUPS = 3 (36
-beats at C = 12, 2,304 bits). That covers the three groups in flight at 8,
-24 and 32 channels. At 16 channels the estimate asks for four, so such a
-layer runs somewhat below one group every 16 cycles, which the
-specification allows because the rate goal is set at 32 channels. With two
-groups the measured period at CIN = 32 was 37.5 cycles, and with three it
-is 33.0 (test=workload).
+beats at C = 12, 2,304 bits). That covers the groups in flight at 16, 24
+and 32 channels. At 8 channels the estimate asks for four, so such a layer
+runs somewhat below one group every 12 cycles, which the specification
+allows because the rate goal is set at 32 channels. At 32 channels D is
+only one cycle short of two periods. With two groups the measured period
+at CIN = 32 was 37.5 cycles, and with three it is 33.0 (test=workload).
 
 Weight loading
 ~~~~~~~~~~~~~~
@@ -458,7 +458,7 @@ the registers that hold them. The fault sites of FAULT act in part_dwconv
      - abs <= 384
      - 10 bits
    * - Ws[c], C weights
-     - -2,048 to 2,032
+     - -1,536 to 1,524
      - 12 bits
    * - A[o], CIN products
      - abs <= 32 x 2^14 = 2^19
@@ -574,7 +574,7 @@ segment accumulator with site 5), its accumulators into the tile column
 sums (C x 24 bits), and its tap-check bits into the tile's tap flag. A pixel
 waits about 12 cycles after its end for its notice and commits in CIN
 cycles, so at CIN = 32 the store holds at most one pixel and part of the
-next, and at CIN = 8 two pixels of 8 entries.
+next, and at CIN = 8 up to three pixels of 8 entries.
 
 Replay
 ~~~~~~
@@ -609,8 +609,8 @@ tile's pointwise set and CIN. For each channel pair it reads V and the
 segment accumulators of both channels from the idle register file and the
 weight word in a free mem_wgt cycle, checks that both accumulators are zero,
 and accumulates W[o][c] x V[c] for every o with two multipliers over C
-cycles. That is CIN / 2 x C cycles (256 at CIN = 32) and 32 clearing writes,
-well within the 30T cycles of the next tile (960 at CIN = 32, 480 at
+cycles. That is CIN / 2 x C cycles (192 at CIN = 32) and 32 clearing writes,
+well within the 30T cycles of the next tile (960 at CIN = 32, 360 at
 CIN = 8). The engine then compares each sum with the tile column sum, sends
 syn_tile with syn_col_err, syn_seg_err, syn_tap_err and the first failing
 channels, and tiles report in order.

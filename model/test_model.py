@@ -1,3 +1,4 @@
+import copy
 import filecmp
 import os
 import sys
@@ -468,7 +469,7 @@ def test_make_cases_is_deterministic(tmp_path):
 
 
 def test_case_files_format():
-    for case in make_cases.CASES:
+    for case in make_cases.CASES + make_cases.EXTRA_CASES:
         folder = os.path.join(CASES_DIR, case.name)
         widths = {"cfg.hex": 8, "wgt.hex": 17, "feat.hex": 17, "res.hex": 17, "log.hex": 16,
                   "rq.hex": 8}
@@ -505,10 +506,15 @@ EXPECTED_CASES = {
     "layers": (0, 0, [], 0),
     "resets": (0, 0, [], 0),
     "axil": (0, 0, [cm.ENTRY_COLUMN] * 6, 0xC),
+    "element": (4, 4, [cm.ENTRY_ELEMENT] * 4, 0),
+    "segment_even": (0, 0, [cm.ENTRY_DEPTHWISE], 0),
+    "reload": (0, 0, [], 0),
+    "replay_taps": (1, 0, [], 0),
 }
 
 
-@pytest.mark.parametrize("case", make_cases.CASES, ids=lambda case: case.name)
+@pytest.mark.parametrize("case", make_cases.CASES + make_cases.EXTRA_CASES,
+                         ids=lambda case: case.name)
 def test_case_outcome(case):
     _, unit = make_cases.build(case)
     replays, uncorrected, kinds, status = EXPECTED_CASES[case.name]
@@ -521,7 +527,170 @@ def test_case_outcome(case):
     assert [entry.kind for entry in unit.tile_entries] == kinds
     assert unit.status_sticky() == status
 
-    # results spread over the int8 range
-    y = np.concatenate(unit.y_values)
+    # results spread over the int8 range, except where PW_SHIFT is clamped to 23
+    y = []
+    start = 0
+    for frame in case.frames:
+        count = frame.rows * cm.STRIPE * cm.PARTS
+        if frame.layer.pw_shift < 23:
+            y += unit.y_values[start:start + count]
+        start += count
+    y = np.concatenate(y)
     assert np.mean((y == 127) | (y == -128)) < 0.1
     assert y.std() > 25
+
+
+def extra_case(name):
+    return next(case for case in make_cases.EXTRA_CASES if case.name == name)
+
+
+def clean_build(case):
+    clean = copy.copy(case)
+    clean.fault = None
+    return make_cases.build(clean)[1]
+
+
+def read_case(name):
+    content = {}
+    for file in ("cfg.hex", "wgt.hex", "feat.hex", "res.hex", "log.hex", "rq.hex"):
+        with open(os.path.join(CASES_DIR, name, file)) as handle:
+            content[file] = [int(line, 16) for line in handle.read().splitlines()[1:]]
+    return content
+
+
+def stream_beats(words):
+    return [(word >> 64 & 1, word & ((1 << 64) - 1)) for word in words]
+
+
+def play_case(content, hold_late=True):
+    config = content["cfg.hex"]
+    weights = stream_beats(content["wgt.hex"])
+    features = stream_beats(content["feat.hex"])
+    frames = [(config[1], config[2]), (config[3], config[4])][:config[0]]
+    split = cm.WIDTH * cm.Layer.decode(config[1]).groups * cm.frame_rows(config[2])
+
+    unit = cm.ConvUnit(config[17])
+    unit.write_fault(config[5])
+    unit.load_weights(weights[:config[6]] if hold_late else weights)
+    unit.run_features(features[:split], frames[:1])
+    if hold_late:
+        unit.load_weights(weights[config[6]:])
+    if len(frames) > 1:
+        unit.run_features(features[split:], frames[1:])
+    return unit
+
+
+def packet_headers(beats):
+    headers = []
+    index = 0
+    while index < len(beats):
+        header = beats[index][1]
+        headers.append((header >> 60 & 0xF, header >> 56 & 3))
+        index += 1 + 2 * ((header & 0x1F) + 1)
+    return headers
+
+
+@pytest.mark.parametrize("case", make_cases.EXTRA_CASES, ids=lambda case: case.name)
+def test_case_files_match_model(case):
+    content = read_case(case.name)
+    config = content["cfg.hex"]
+    unit = play_case(content)
+    assert [(user << 65) | (last << 64) | data for user, last, data in unit.results] == \
+        content["res.hex"]
+    assert [(entry.log1 << 32) | entry.log0 for entry in unit.error_log] == content["log.hex"]
+    assert [entry.recompute for entry in unit.recompute_queue] == content["rq.hex"]
+    assert config[11:13] == [unit.replays, unit.uncorrected]
+    assert config[15:17] == [unit.status_sticky(), len(unit.tile_entries)]
+
+
+def test_element_case():
+    case = extra_case("element")
+    fault = cm.Fault.decode(case.fault)
+    assert [frame.height for frame in case.frames] == [0, 1]
+    assert [frame.rows for frame in case.frames] == [2, 2]
+    assert cm.Layer.decode(case.frames[0].layer.encode()).pw_shift_used == 23
+    assert fault.persist and fault.bit == 23
+
+    _, unit = make_cases.build(case)
+    clean = clean_build(case)
+    output = fault.chan % COLUMNS
+    expected = [(cm.ENTRY_ELEMENT, fault.part, row, output, fault.col, fault.col,
+                 frame.layer.pw_set, index)
+                for index, frame in enumerate(case.frames) for row in range(frame.rows)]
+    assert [(e.kind, e.part, e.row, e.chan, e.first, e.last, e.pw_set, e.frame)
+            for e in unit.tile_entries] == expected
+
+    # only the struck byte changes, and it is flagged with its whole group
+    rows = sum(frame.rows for frame in case.frames)
+    groups = [cm.STRIPE * row + fault.col for row in range(rows)]
+    flagged = sorted({index // COLUMNS for index, beat in enumerate(unit.results) if beat[0]})
+    assert flagged == groups
+    changed = []
+    for index, (beat, clean_beat) in enumerate(zip(unit.results, clean.results)):
+        struck = cm.unpack_bytes(beat[2])
+        plain = cm.unpack_bytes(clean_beat[2])
+        for part in np.flatnonzero(struck != plain):
+            changed.append((index // COLUMNS, index % COLUMNS, part, struck[part] - plain[part]))
+    assert [change[:3] for change in changed] == [(group, output, fault.part) for group in groups]
+
+    # at a shift of 23 the flip of bit 23 moves the byte by exactly one
+    assert [abs(change[3]) for change in changed[:case.frames[0].rows]] == \
+        [1] * case.frames[0].rows
+
+
+def test_segment_even_case():
+    case = extra_case("segment_even")
+    fault = cm.Fault.decode(case.fault)
+    assert fault.site == cm.SITE_SEGMENT
+    assert fault.chan % 2 == 0 and fault.chan < case.frames[0].layer.cin
+    assert fault.col == cm.STRIPE - 1
+
+    _, unit = make_cases.build(case)
+    assert unit.check_failures == [("segment", 0, 0, cm.STRIPE - 1, fault.part)]
+    assert [(e.kind, e.part, e.row, e.chan, e.first, e.last) for e in unit.tile_entries] == \
+        [(cm.ENTRY_DEPTHWISE, fault.part, 0, fault.chan, 0, cm.STRIPE - 1)]
+    assert unit.results == clean_build(case).results
+
+
+def test_reload_case():
+    content = read_case("reload")
+    config = content["cfg.hex"]
+    weights = stream_beats(content["wgt.hex"])
+    pw_set = cm.Layer.decode(config[1]).pw_set
+    assert config[0] == 2 and cm.Layer.decode(config[3]).pw_set == pw_set
+
+    # the late packet rewrites the set of frame 0 with new weights
+    late = weights[config[6]:]
+    assert packet_headers(late) == [(cm.KIND_POINTWISE, pw_set)]
+    early_store = cm.ConvUnit(COLUMNS)
+    early_store.load_weights(weights[:config[6]])
+    late_store = cm.ConvUnit(COLUMNS)
+    late_store.load_weights(late)
+    assert not np.array_equal(early_store.store.weight_memory[:, pw_set],
+                              late_store.store.weight_memory[:, pw_set])
+
+    # frame 0 keeps the old weights, frame 1 takes the new ones
+    held = play_case(content)
+    early = play_case(content, hold_late=False)
+    first = len(held.results) - cm.frame_rows(config[4]) * cm.STRIPE * COLUMNS
+    assert held.results[:first] != early.results[:first]
+    assert held.results[first:] == early.results[first:]
+
+
+def test_replay_taps_case():
+    case = extra_case("replay_taps")
+    content = read_case("replay_taps")
+    config = content["cfg.hex"]
+    weights = stream_beats(content["wgt.hex"])
+    fault = cm.Fault.decode(case.fault)
+    first, second = (frame.layer for frame in case.frames)
+    assert first.tap_set != second.tap_set
+
+    # the tap set of frame 1 arrives while frame 0 runs
+    assert (cm.KIND_TAPS, second.tap_set) not in packet_headers(weights[:config[6]])
+    assert (cm.KIND_TAPS, second.tap_set) in packet_headers(weights[config[6]:])
+
+    # one replay in frame 0, corrected
+    _, unit = make_cases.build(case)
+    assert unit.check_failures == [("row", 0, 0, fault.col, fault.part)]
+    assert unit.results == clean_build(case).results

@@ -55,7 +55,11 @@ module conv_tb;
   real period_ns;
   longint cycle = 0;
 
+  // The design's reset trees have no reset of their own, so in a gate-level
+  // run from random flop values its assertions stay off until the first
+  // reset has passed through them.
   initial begin
+    $assertoff;
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -944,6 +948,7 @@ module conv_tb;
     feat_enable <= 1'b0;
     wgt_enable <= 1'b0;
     repeat (2 * RESET_CYCLES) @(posedge clk);
+    $asserton;
     phase_check <= 1'b1;
     rst_n <= 1'b1;
     axil_aresetn <= 1'b1;
