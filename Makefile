@@ -168,10 +168,11 @@ finish-top: route-top
 	@$(STAGE) $(TOP)/finish "flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
 	  env $(TOP_ENV) $(OPENROAD) flow/finish.tcl
 
+# KLayout finds a relative LEF path from the DEF's folder, so the partition's LEF is given in full.
 gds-top: finish-top gds-part
 	@$(STAGE) $(TOP)/gds "flow/stream.py $(TOP)/final.def $(PART)/final.gds $(VIEWS)/conv_part.lef" "$(KIT_LEFS) $(KIT_GDS)" \
 	  klayout -b -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd design=conv_top \
-	  -rd design_def=$(TOP)/final.def -rd lefs="$(KIT_LEFS) $(VIEWS)/conv_part.lef" \
+	  -rd design_def=$(TOP)/final.def -rd lefs="$(KIT_LEFS) $(abspath $(VIEWS)/conv_part.lef)" \
 	  -rd streams="$(KIT_GDS) $(PART)/final.gds" -rd gds=$(TOP)/final.gds
 
 picture-top:

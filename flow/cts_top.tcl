@@ -116,6 +116,8 @@ for {set half 0} {$half < 2} {incr half} {
 # The top's registers and clock gates hang on taps of the spine tree, each on the nearest spine buffer, with a
 # tap buffer at the group's centre, so that no register waits for a tree across the whole die. The registers
 # beside the clock pin join the west column's tap, since a tap of their own needed about 400 ps of delay buffers.
+# Tap nets are named apart from the spine's (clkbuf_tap_*), so that the double-width rule stays on the trunk and
+# spine, which the global router otherwise gives up net by net in the crowded channels.
 set trunk_root [[$block findInst clkbuf_trunk_0] findITerm A]
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -147,7 +149,7 @@ dict for {source members} $groups {
     set sum_y [expr {$sum_y + [lindex $member 2]}]
   }
   set count [llength $members]
-  set tap [clock_buffer "clkbuf_spine_tap_$source" BUFx16f_ASAP7_75t_L [expr {$sum_x / $count}] \
+  set tap [clock_buffer "clkbuf_tap_$source" BUFx16f_ASAP7_75t_L [expr {$sum_x / $count}] \
     [expr {$sum_y / $count}] [lindex [lindex $sources $source] 0]]
   set tap_net [[$tap findITerm Y] getNet]
   foreach member $members {
