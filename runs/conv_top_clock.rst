@@ -97,3 +97,76 @@ R2) starts from.
      - 783
      - 780
      - WNS -213 ps, hold -258 ps
+
+T5 to T9: taps on the spine tree
+--------------------------------
+
+R2's placement was clocked again with the tree of flow/cts_top.tcl, on R1's
+partition views. The trunk now starts with a repeater beside the clock pin
+and steps 120 um. The expanded clock path of T5 showed why the 60 um step
+was slow: a BUFx16f took 35 to 54 ps for each step, far more than the
+wire, and the pin's driver took 76 ps into the first 120 um of wire::
+
+   76.30   76.30 ^ clk (in)
+   47.63  123.93 ^ clkbuf_trunk_0/Y (BUFx16f_ASAP7_75t_L)
+   34.54  158.47 ^ clkbuf_trunk_1/Y (BUFx16f_ASAP7_75t_L)
+
+With the repeater at the pin, clk (in) takes 9 ps. The top's registers and
+clock gates are grouped by the nearest spine buffer (trunk end, two halves,
+four columns), each group gets a tap buffer at its centre, and the tree
+builder builds only below the taps and the gated clocks. Every tap, each
+column's pair of partitions (pin arrival plus the view's 208 ps) and the
+control registers are balanced by delay buffers at their root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - branches after balancing (ps)
+     - hold buffers (func, shift)
+     - WNS, hold after repair (ps)
+   * - R2
+     - one tree from the clock pin
+     - 694 to 701, core registers 582 to 854
+     - 3,272, 706
+     - -51.9, -200
+   * - T5
+     - taps, repair at SS and FF
+     - 690 to 729
+     - stopped at 7,728 (RSZ-0060)
+     - -228, -792
+   * - T6
+     - taps, repair at SS
+     - 676 to 696
+     - 1,916, 176
+     - -77.8, -108
+   * - T7
+     - a tap beside the pin, delay rounded to whole buffers
+     - 698 to 720
+     - 2,803, 772
+     - -147, -205
+   * - T8
+     - T7, balancing stopped at 30 ps
+     - 688 to 710
+     - 2,758, 727
+     - -170, -228
+   * - T9
+     - T8 without the tap beside the pin
+     - 676 to 697
+     - 4,313, 885
+     - -186, -225
+
+T5's hold repair with SS and FF in one session chased the control clock,
+whose latency took the slow corner's value at the fast one, so the top
+repairs at SS alone (T6). In T7 the registers beside the pin needed 18
+delay buffers (about 420 ps) to meet the others, and the paths between
+them and the west column's registers took more hold buffers. T8 and T9
+left the branches up to 35 ps apart at the partitions' inputs, which took
+up to twice the hold buffers. The flow keeps T6. Its one hold miss is the
+register of the axil_aresetn pin (-108 ps), whose input is timed from the
+control clock's mean arrival while the register hangs on the west column's
+tap 83 ps later.
+
+Insertion stays near 700 ps, against 600: the partitions' pins are reached
+at about 470 ps over a trunk of 750 um, and their own tree adds 208 ps.
