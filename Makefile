@@ -163,8 +163,8 @@ groute-top: cts-top
 	  env $(TOP_ENV) $(OPENROAD) flow/groute.tcl
 
 route-top: groute-top
-	@$(STAGE) $(TOP)/route "flow/droute.tcl $(SESSION) $(TOP)/groute.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
-	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute.tcl
+	@$(STAGE) $(TOP)/route "flow/droute_top.tcl $(SESSION) $(TOP)/groute.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
+	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute_top.tcl
 
 finish-top: route-top
 	@$(STAGE) $(TOP)/finish "flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
