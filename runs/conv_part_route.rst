@@ -105,3 +105,70 @@ should stay on M6 in the partition. This is not yet changed or rerun.
    * - detailed route, 12 threads
      - 3,169
      - 13,584
+
+R3: the partition rebuilt by make signoff
+-----------------------------------------
+
+Run R3 is the partition's part of the `make signoff` run from a clean
+checkout (run F2 is its sign-off run). Against R1 the flow keeps the
+double-width clock rule off M5, repairs hold after the tree and at global
+route with SS and FF loaded, and gives the memories M5 straps of their own
+at 1.08 um. Stages ran by make with eight threads, detailed routing with
+ten. The picture above is R3's routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - other
+   * - placement (estimated)
+     - +0.11
+     - 0
+     - +6.9
+     - 68,236 cells, 54.7%, 14,476 scan flops, 296 clock gates
+   * - clock tree (estimated, SS and FF)
+     - -1.6
+     - -2.0
+     - -10.5 / +10.0 with scan_en high
+     - 8,310 hold buffers, 135 clock nets on the M6 rule
+   * - global route (estimated, SS and FF)
+     - 0.0
+     - 0
+     - +8.0
+     - no overflow
+   * - detailed route
+     - +75.0 (flow's extraction, SS)
+     - 0
+     - -31.6 (SS, flow's extraction)
+     - 0 router violations after 8 rounds, 41 minutes
+   * - sign-off F2
+     - +13 SS, +240 TT, +289 FF
+     - 0
+     - -0.6 SS, -0.5 TT, -4.2 FF
+     - 84,152 cells, 61.4%, 67.3 mW, drop 1.18%
+
+The router's count fell from 20,141 to 0 in eight rounds, where R1 ended
+at 917 after twenty, so keeping the double-width rule off M5 removed the
+rect-only faults. On M6 the rule leaves 11 width faults where a
+double-width wire turns vertical (M6.W.3), which the router does not see.
+Hold with SS and FF in one session left 8 endpoints short by at most
+4.2 ps at FF, against 3,695 short by up to 45 ps in F1. The memories' own
+straps took the drop from 2.7% to 1.18%; the worst point is now the
+memory clock buffer beside the east register files.
+
+The flow's finishing report reads -31.6 ps of hold at a port register,
+from an input timed at the mean clock arrival to a register whose clock
+comes 65 ps later. Sign-off's port budgets follow the built tree, and it
+reads no such miss, so the report is the flow's own and is not used.
+
+Not right in R3: scan_en drives its 14,476 SE pins with no buffer tree
+(479 ns of slew in F2). The functional constraints hold scan_en at 0 by
+case analysis, and buffer_ports and repair_design pass over an input under
+case analysis, so the placement stage built no tree. R1 was placed before
+that case analysis was added. Shift timing in F2 rests on that net too.
+The partition's mean clock arrival is 324 ps at SS, against about 208 ps
+in R1, because the hold repair at SS and FF put delay on the tree's
+branches.
