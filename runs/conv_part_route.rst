@@ -169,6 +169,6 @@ Not right in R3: scan_en drives its 14,476 SE pins with no buffer tree
 case analysis, and buffer_ports and repair_design pass over an input under
 case analysis, so the placement stage built no tree. R1 was placed before
 that case analysis was added. Shift timing in F2 rests on that net too.
-The partition's mean clock arrival is 324 ps at SS, against about 208 ps
-in R1, because the hold repair at SS and FF put delay on the tree's
-branches.
+Sign-off reads the partition's mean clock arrival as 324 ps at SS from the
+clock port, with its driving cell; the SS view, written without the
+driver, gives clock tree paths of 153 to 258 ps (R1: 156 to 260 ps).
