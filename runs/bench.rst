@@ -155,3 +155,26 @@ netlist stitched by a scratch script passed 100 of 100 chains in 53 minutes.
 It failed as it should on a chain report with a wrong length, a netlist
 with two SI pins swapped and the unstitched netlist. Verilator 5.046 shifted
 a three-flop chain as two and is not used.
+
+Bench change for gate-level runs
+--------------------------------
+
+Sign-off's gate-level bench starts the netlist from all ones and from
+three random fills. In F1 every case failed at its first one to three
+edges, at assertions of conv_check and conv_merge (for example "verdict
+without a syndrome"), on the synthesised and on the final netlist alike.
+The assertions are enabled by the internal core reset, which comes out of
+three flops without a reset of their own, so from a random fill they were
+live while the design still held random state. The same binaries passed
+from an all-zero start, and the RTL bench failed from the random fills in
+the same way, so the netlist was not at fault. The bench now turns
+assertions off until its first reset has passed the reset trees
+(``$assertoff`` at time 0, ``$asserton`` after 32 core cycles of reset).
+Run G1, a scratch build with that change, passed 48 of 48 runs (12 cases,
+all ones and three seeds) on the synthesised netlist, and F2 passes
+gatesim.
+
+After the change, runs C3 and M4 (``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels) gave lines and
+branches of 100% at both levels, and the same mutant scores as M3: top 29
+of 30 and 19 of 20, partition 28 of 30 and 16 of 20.

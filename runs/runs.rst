@@ -5,7 +5,7 @@ Each row is one run that decided something. Timing is at SS with the
 derates, uncertainty and port budgets of the constraints, on estimated
 parasitics, with scan_en held at 0 in the functional mode. Macro timing
 rests on typical-only SRAM views, so every slack here is an estimate.
-Overflow and DRC counts come from routing, which no run has reached yet.
+Overflow and DRC counts come from the router and from sign-off's DRC.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,53 @@ Overflow and DRC counts come from routing, which no run has reached yet.
      - not routed
      - 24,766 cells at placement
      - conv_top_route.rst
+   * - T5 to T9
+     - conv_top
+     - clock tree trials on R2's placement: taps on the spine tree
+     - -77.8 (T6)
+     - -907 (T6)
+     - -108 / -534 (T6)
+     - not routed
+     - not routed
+     - 1,916 and 176 hold buffers (T6)
+     - conv_top_clock.rst
+   * - G1
+     - conv_part
+     - gate-level bench, scratch build, assertions off until the first reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48 of 48 cases and start states pass on the synthesised netlist
+     - signoff.rst
+   * - C3, M4
+     - both
+     - coverage and mutants after the bench change (signoff --only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lines and branches 100% at both levels; mutants top 29 of 30 and 19 of 20, partition 28 of 30 and 16 of 20
+     - bench.rst
+   * - R3
+     - conv_part
+     - make signoff from a clean checkout: routed, GDS, views
+     - +75.0 (flow)
+     - 0
+     - -31.6 (flow, SS)
+     - 0
+     - 0 router violations
+     - 84,152 cells, 61.4%
+     - conv_part_route.rst
+   * - F2
+     - conv_part
+     - signoff run, whole
+     - +13 SS
+     - 0
+     - -0.6 SS, -4.2 FF
+     - 0
+     - 11 (M6.W.3)
+     - 19 checks pass; open: rtl, ir 1.18%, drc, slack, clocks, electrical
+     - signoff.rst

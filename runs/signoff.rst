@@ -1,13 +1,52 @@
 Sign-off runs
 =============
 
-Run F1 is ``signoff run signoff/conv_part.toml -j 3`` on R1's routed
-partition, whole, in 41 minutes. Run F1b repeats lock, structure, slack,
+Run F2 is the partition's sign-off run within ``make signoff`` from a clean
+checkout, on R3's layout, whole, in 35 minutes at ``-j 4``. Run F1 is
+``signoff run signoff/conv_part.toml -j 3`` on R1's routed partition,
+whole, in 41 minutes. Run F1b repeats lock, structure, slack,
 clocks, electrical, sdc, exceptions and constrained after the functional
 SDC began to hold scan_en at 0 by case analysis.
 
-conv_part
----------
+conv_part, F2
+-------------
+
+::
+
+   SIGNOFF FAIL conv_part (not signed off): 19 passed; failed: gatesim, routing; open: rtl, ir, drc, slack,
+   clocks, electrical, record
+
+gatesim (24 of 24 cases) and routing (0 router violations) failed only
+through their pending rows, which had nothing left under them and are
+removed. The open items, each in signoff/pending with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F2
+     - F1
+   * - slack
+     - setup +13 ps SS, +240 TT, +289 FF; hold -0.6 ps SS and TT, -4.2 ps FF (8 endpoints)
+     - hold -6.3 SS, -26.7 TT, -45.4 FF (3,695 endpoints at FF)
+   * - ir
+     - 1.18% VDD, 1.10% VSS
+     - 2.71% VSS, 2.68% VDD
+   * - drc
+     - 11 M6.W.3
+     - 156 M5 bends, 80 M5 widths
+   * - clocks
+     - clock pin slew 88 ps at TT on 9 pins; port skew 27.5 ps
+     - 94 ps on 7 pins
+   * - electrical
+     - 14,774 pins over the slew limit, the scan enable net without a tree
+     - 180 SE pins
+   * - rtl
+     - 547 registers and 212 memory inputs unmatched
+     - the same
+
+conv_part, F1
+-------------
 
 ::
 
