@@ -12,13 +12,17 @@ checker.
 
 ![conv_top after its clock tree: eight partitions, top logic in the spine and channels](runs/conv_top_cts.png)
 
-The design is not signed off. The first full pass has taken conv_part
-through scan stitching, its clock tree, routing, GDS, its timing views and
-a whole sign-off run, and conv_top through its clock tree to routing. The
-top's sign-off run, flat timing and a `make signoff` run from a clean
-checkout have not happened yet. Every miss is listed in `signoff/pending`
-and below. The RTL is frozen at the
-commit named under RTL freeze.
+The design is not signed off. `make signoff` has been run from a clean
+checkout into an empty build (runs R3, F2 and R4). It built conv_part to
+GDS and its views, and ran the partition's whole sign-off run (F2), which
+passes 19 checks and leaves rtl, IR drop, DRC, slack, clocks and electrical
+open. The top's first detailed route stopped at pin access (DRT-0073), the
+top's route stage was changed and the run continued in the same checkout
+with the stages already built kept by their stamps, as runs/runs.rst
+records. The top's sign-off run, flat timing and the shift simulation of
+the routed top are listed under the open items. Every miss is listed in
+`signoff/pending` and below. The RTL is frozen at the commit named under RTL
+freeze.
 
 ## Targets
 
@@ -29,28 +33,30 @@ SRAM views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, conv_part | met at SS and FF, func and shift | func SS +11.7 ps, TT +234 ps, FF +283 ps; shift met | F1b |
-| hold, conv_part | met at every corner | func and shift SS -6 ps, TT -27 ps, FF -45 ps | F1b |
-| setup and hold, conv_top | met at SS and FF | not signed off; the flow's own figures after the clock tree: WNS -52 ps, hold -200 ps (func) and -599 ps (shift); global route leaves 42,578 overflow in the channels | R2 |
+| setup, conv_part | met at SS and FF, func and shift | func SS +13 ps, TT +240 ps, FF +289 ps; shift met | F2 |
+| hold, conv_part | met at every corner | func and shift SS -0.6 ps, TT -0.5 ps, FF -4.2 ps (8 endpoints) | F2 |
+| setup and hold, conv_top | met at SS and FF | not signed off; the flow's own figures at global route: WNS -132 ps, hold -99 ps (func) at the axil_aresetn pin register; 8,719 overflow | R4 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
-| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines 99.9%, branches 99.9% (top), 99.8% and 99.7% (partition) | B2, C2 |
-| mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | M3 |
-| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | M3 |
-| gate-level bench, conv_part | all runs pass | fails: an assertion in conv_check fires at the first cycle of every case on the synthesised and the final netlist | F1 |
-| netlist against RTL, conv_part | equal | final against synthesis equal; final against RTL: 547 registers and 212 memory inputs not matched | F1 |
-| LVS, antenna, grid, placement, macros, power, corners, parasitics, conv_part | pass | pass | F1 |
-| DRC and routing, conv_part | none beyond a stock block | 909 rect-only and 8 spacing faults on M5 and M6; 156 M5 bends, 80 M5 widths in DRC | R1, F1 |
-| static IR drop, conv_part | 1% of 0.63 V | 2.7% (VSS), 2.7% (VDD), at the register files | F1 |
-| clock insertion | 600 ps (700 through the divider) | partition 156 to 260 ps from its pin; the top's three branches balanced at about 700 ps (flow's estimate, not the flat check) | R1, R2 |
-| clock skew | 100 ps across the hierarchy | partition port registers 64 ps from the mean at SS (limit 45); top registers 582 to 854 ps after the tree (272 ps) | F1b, R2 |
+| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines and branches 100% at both levels | F2, C3 |
+| mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | M4 |
+| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F2, M4 |
+| gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist, once the bench holds assertions off through its first reset | F2 |
+| netlist against RTL, conv_part | equal | final against synthesis equal; final against RTL: 547 registers and 212 memory inputs not matched, because synthesis packs register arrays into wide words | F2 |
+| LVS, grid, placement, macros, power, corners, parasitics, crossings, sdc, conv_part | pass | pass | F2 |
+| DRC and routing, conv_part | none beyond a stock block | 0 router violations; 11 M6 width faults (M6.W.3) on double-width clock wires | F2 |
+| static IR drop, conv_part | 1% | 1.18% (VDD), 1.10% (VSS), beside the east register files | F2 |
+| slew and capacitance, conv_part | within the limits | 14,774 pins over: scan_en drives its 14,476 SE pins without a buffer tree, because the placement stage's port buffering and electrical repair pass over an input under case analysis | F2 |
+| clock slew, conv_part | 60 ps at TT | 88 ps on 9 pins | F2 |
+| clock insertion | 600 ps (700 through the divider) | partition's view 153 to 258 ps from its pin; the top's taps, partitions and control branch balanced at 674 to 696 ps (flow's estimate, not the flat check) | F2, R4 |
+| clock skew | 100 ps across the hierarchy | partition 87.7 ps, port registers 27.5 ps from the mean at SS (limit 45); the top's branch means within 22 ps of each other after the tree (flow's estimate) | F2, R4 |
 | clock wires over 25 um on trunk layers | every one | conv_part: 3 of 9 off (M2, M3); top not routed yet | K1 |
 | SLVT share | at most 32% of cells | 1.5% conv_part, 0.3% top (placed), 1.4% in all | K1 |
 | top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K1 |
 | scan chains | at most 1,500 flops, each shifts | 12 of 1,206 or 1,207 a partition, 4 of 1,439 or 1,440 at the top; partition 12 of 12 shift at placement | R1, S3 |
 | four-state run after reset | no control output unknown | 20 of 20 checks pass | X1 |
-| cells | about 256,000 in all | 76,631 a partition after routing, 24,766 of the top's own at placement, 638,318 in all | R1, K1 |
-| die | 2:1 rectangle | 670.08 x 335.04 um (224,504 um2) | R2 |
+| cells | about 256,000 in all | 84,152 a partition after routing, 24,709 of the top's own at placement, 697,925 in all | F2, R4 |
+| die | 2:1 rectangle | 670.08 x 335.04 um (224,504 um2) | R4 |
 
 ## RTL freeze
 
@@ -92,15 +98,20 @@ numpy, pytest and docutils.
   --early` at both levels.
 - `make signoff` builds both levels from the sources to GDS and the hand-off
   views, runs the sign-off command on each level and then the project's own
-  checks (`make checks`): the clock-layer report, floorplan figures, SLVT
-  share, flat timing across the hierarchy at SS and FF in both modes, clock
-  insertion and skew, the scan shift simulation of both levels and the
-  four-state run. It takes hours.
+  checks. The partition's sign-off run and the scan shift simulations of
+  both levels and the four-state run (`make sims`) go alongside the top's
+  build; the clock-layer report, floorplan figures, SLVT share, flat timing
+  across the hierarchy at SS and FF in both modes, and clock insertion and
+  skew (`make checks-layout`) follow both sign-off runs. Each part's exit
+  status is kept in build/signoff/status, and the target fails at the end
+  if any part missed. It takes hours.
 - `make handoff` collects GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels in build/handoff.
-- `make views-part` and `make gds-top` run one level. The top's stages take
-  the partition's views and GDS as files, so `make all` builds the partition
-  first. Each stage is redone when the content of its inputs changes.
+- `make views-part` and `make views-top` build one level; the top's stages
+  depend on the partition's views and GDS. Each stage is redone when the
+  content of its inputs or its settings change, not their dates. The flow's
+  settings for each level (placement density, global-route derating, the
+  router's rounds, the corners for repair) are in the Makefile.
 - `make sources` writes the bump feed points of the top's drop analysis
   (signoff/conv_top.sources.toml) from the top's power grid, and
   `make check-sources` compares them.
