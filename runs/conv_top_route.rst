@@ -57,3 +57,50 @@ clock gate's enable in the channels::
 Hold repair then found 722 endpoints, the worst at -218 ps on the control
 reset register, and was still running when this record was written.
 Detailed routing, GDS and the top's sign-off run have not happened.
+
+R4: the top built by make signoff
+---------------------------------
+
+Run R4 is the top's part of the `make signoff` run from a clean checkout,
+on R3's views, with the tap tree of flow/cts_top.tcl and global-route
+derating of 0.3 on M2 and 0.1 above. The first detailed route stopped at
+pin access (DRT-0073, no access point for u_part0/cfg_inj_bit[0]); with
+flow/droute_top.tcl (commit 4a016ee) the route ran in the same checkout.
+
+.. image:: conv_top_route.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - other
+   * - placement (estimated)
+     - +0.54
+     - 0
+     - -420 before the tree
+     - 24,709 cells
+   * - clock tree (estimated)
+     - -51.2
+     - -664
+     - -102 / -527 with scan_en high
+     - branches 674 to 696 ps, 1,329 and 776 hold buffers
+   * - global route (estimated)
+     - -132
+     - -227
+     - -99
+     - 8,719 overflow (R2: 42,578)
+   * - detailed route, flow's extraction at SS
+     - -98
+     - -209
+     - -487
+     - 8,841 router violations after 13 rounds, 173 minutes
+
+The router's count fell from 43,073 to 8,841 and was still falling by
+about 300 a round. Sign-off run F3 started at the end of this record and
+had not finished; its first reports list router and cut faults around the
+east column's spine (for example Cut_Short on V2 at 491.9, 172.1 um).
+Not checked here: the top's GDS beyond its streaming, its views, flat
+timing, insertion and the routed top's shift simulation.

@@ -290,3 +290,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 11 (M6.W.3)
      - 19 checks pass; open: rtl, ir 1.18%, drc, slack, clocks, electrical
      - signoff.rst
+   * - R4
+     - conv_top
+     - make signoff from a clean checkout: routed, GDS, views
+     - -98 (flow)
+     - -209
+     - -487 (flow, SS)
+     - 8,719
+     - 8,841 router violations
+     - 24,709 cells at placement
+     - conv_top_route.rst

@@ -10,7 +10,7 @@ automotive grade, 1.1 GHz at SS (0.63 V, 100 C). The hardened partition
 AXI4-Lite registers, the stream distributor, the result merge and the
 checker.
 
-![conv_top after its clock tree: eight partitions, top logic in the spine and channels](runs/conv_top_cts.png)
+![conv_top after detailed routing: eight partitions, top logic in the spine and channels](runs/conv_top_route.png)
 
 The design is not signed off. `make signoff` has been run from a clean
 checkout into an empty build (runs R3, F2 and R4). It built conv_part to
@@ -19,7 +19,7 @@ passes 19 checks and leaves rtl, IR drop, DRC, slack, clocks and electrical
 open. The top's first detailed route stopped at pin access (DRT-0073), the
 top's route stage was changed and the run continued in the same checkout
 with the stages already built kept by their stamps, as runs/runs.rst
-records. The top's sign-off run, flat timing and the shift simulation of
+records. The top was routed with 8,841 router violations (R4); its sign-off run (F3) had not finished when this was written. Flat timing, clock insertion and the shift simulation of
 the routed top are listed under the open items. Every miss is listed in
 `signoff/pending` and below. The RTL is frozen at the commit named under RTL
 freeze.
@@ -35,7 +35,7 @@ SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +13 ps, TT +240 ps, FF +289 ps; shift met | F2 |
 | hold, conv_part | met at every corner | func and shift SS -0.6 ps, TT -0.5 ps, FF -4.2 ps (8 endpoints) | F2 |
-| setup and hold, conv_top | met at SS and FF | not signed off; the flow's own figures at global route: WNS -132 ps, hold -99 ps (func) at the axil_aresetn pin register; 8,719 overflow | R4 |
+| setup and hold, conv_top | met at SS and FF | not signed off; the flow's own extraction after detailed routing: WNS -98 ps, hold -487 ps at SS; 8,719 overflow at global route, 8,841 router violations after 13 rounds | R4 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
 | bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines and branches 100% at both levels | F2, C3 |
@@ -50,7 +50,7 @@ SRAM views, so it is an estimate.
 | clock slew, conv_part | 60 ps at TT | 88 ps on 9 pins | F2 |
 | clock insertion | 600 ps (700 through the divider) | partition's view 153 to 258 ps from its pin; the top's taps, partitions and control branch balanced at 674 to 696 ps (flow's estimate, not the flat check) | F2, R4 |
 | clock skew | 100 ps across the hierarchy | partition 87.7 ps, port registers 27.5 ps from the mean at SS (limit 45); the top's branch means within 22 ps of each other after the tree (flow's estimate) | F2, R4 |
-| clock wires over 25 um on trunk layers | every one | conv_part: 3 of 9 off (M2, M3); top not routed yet | K1 |
+| clock wires over 25 um on trunk layers | every one | conv_part: 3 of 9 off (M2, M3) in R1; not measured on R3 or the routed top | K1 |
 | SLVT share | at most 32% of cells | 1.5% conv_part, 0.3% top (placed), 1.4% in all | K1 |
 | top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K1 |
 | scan chains | at most 1,500 flops, each shifts | 12 of 1,206 or 1,207 a partition, 4 of 1,439 or 1,440 at the top; partition 12 of 12 shift at placement | R1, S3 |
