@@ -359,14 +359,15 @@ proc link_flat {} {
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
+    # A top port's net is found by its name, since get_nets -of_objects takes pins only.
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
       error "the parasitic annotation report names $name, which is no pin"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && $net ne "NULL" && [llength [sta::net_load_pins $net]]} {
       lappend loose $name
     }
