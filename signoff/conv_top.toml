@@ -57,3 +57,23 @@ reason = "every pixel of a tile writes all CIN channels into its bank before the
 module = "part_linebuf"
 text = ["fetch_mid[f2_offset] <= f2_zero_macro ? 64'd0 : (f2_from_slot ? f2_slot : macro_q);"]
 reason = "row 0 retires as it arrives, and a word of row r retires with the verdict of pixel (r - 1, c), which issues 28 or more pixel periods before the first pixel of row r that reads the word, so the middle row never comes from the early store"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_bresp[1]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "the register port answers OKAY to every write and read, mapped or not (interface specification, AXI4-Lite), so both response fields are driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two byte-address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb[0]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "wstrb is ignored and every write writes all 32 bits (interface specification, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[23]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "no register has a field at these data bits: FAULT ends at bit 22 and the pointwise shift at bit 28"
