@@ -19,15 +19,18 @@ foreach setting [split $::env(GROUTE_ADJUST) ,] {
 # reaches a routed database whose faults can be read.
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
 
+# Hold is repaired with 15 ps of margin: run F2 missed hold by up to 4.2 ps at FF after routing with 8 ps, and hold
+# inside a block reads a few ps worse in flat timing than alone.
 # repair on global-route parasitics: electrical first with scan_en free, so that its tree is repaired too, then
 # setup in the functional mode and hold in both modes
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

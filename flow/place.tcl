@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 # The clock net is left to the tree builder, or electrical repair strings buffers along it from the pin.
 [[$block findBTerm clk] getNet] setDoNotTouch 1
 
-# port buffers and electrical repair
+# Port buffers and electrical repair. The functional constraints hold scan_en at 0, and both commands pass over
+# an input under case analysis, which left its 14,476 loads on the port in run F2.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design

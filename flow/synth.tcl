@@ -21,6 +21,11 @@ chformal -remove
 delete t:\$print
 techmap -map flow/cell_map.v t:cell_clkgate
 
+# Register arrays stay one flop per RTL bit: synth's memory pass would otherwise share and widen them into wide
+# words (memory_share, opt_mem_widen), and the flops would take the wide word's name, so that sign-off's
+# comparison with the RTL could not pair them (col_sum[4] appeared as col_sum[1] in run F2).
+memory -nowiden -nordff
+
 # the partition's black box carries its local parameters, which its own netlist does not have
 if {$level eq "conv_top"} {
   set cells [tee -q -s result.string dump t:conv_part]
