@@ -300,3 +300,53 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 8,841 router violations
      - 24,709 cells at placement
      - conv_top_route.rst
+   * - F3
+     - both
+     - signoff run, whole, at both levels within make signoff
+     - -118 SS (top)
+     - -3,073 (top)
+     - -128 SS, -400 FF (top)
+     - 
+     - 4,239 (top), 11 (partition)
+     - partition as F2; top 21 checks pass once stale rows are removed; open: rtl, routing, drc, lvs, slack, clocks, electrical, levels
+     - signoff.rst
+   * - F3s
+     - conv_top
+     - signoff run --only structure on R4 with the register port's allowances
+     - 
+     - 
+     - 
+     - 
+     - 
+     - structure passes
+     - signoff.rst
+   * - K2
+     - both
+     - make checks-layout within F3's make signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock layers 3 and 11 wires off trunk; SLVT 0.7% in all; channels 11.88 um; flat timing and insertion stopped on a script fault
+     - signoff.rst
+   * - K3
+     - hierarchy
+     - flat timing at SS and FF in both modes, clock insertion, on F3's outputs
+     - -188.0 SS
+     - -8,988
+     - -128.4 SS, -333.1 FF
+     - 
+     - 
+     - insertion 997.5 ps core, 834.2 ps control; skew 514.4 ps
+     - signoff.rst
+   * - S5, X2
+     - both
+     - scan shift of the routed netlists, four-state run, within F3's make signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 partition chains, 100 of 100 top chains; 20 of 20
+     - signoff.rst

@@ -1,12 +1,156 @@
 Sign-off runs
 =============
 
+Run F3 is the sign-off of both levels within ``make signoff`` in the clean
+checkout of commit 4a016ee, whose build began empty and gave R3 and R4.
+The first invocation built both levels and was stopped while the top's
+sign-off run was under way; the second, in the same checkout, found every
+stage up to date by its content stamps and ran the partition's and the
+top's ``signoff run`` whole (``-j 4`` each, side by side, about 45
+minutes), the scan and four-state simulations (S5, X2) and the own checks
+(K2). The partition's figures in F3 equal F2's, on the same layout.
+
+conv_top, F3
+------------
+
+::
+
+   SIGNOFF FAIL conv_top (not signed off): 10 passed; failed: gatesim, equiv, crossings, placement, macros,
+   grid, antenna, power, ir, corners, parasitics; open: rtl, structure, routing, drc, lvs, slack, clocks,
+   electrical, levels, record
+
+The eleven checks under "failed" failed only through their pending rows,
+which had nothing left under them and are removed: gatesim (every case of
+the routed top with the routed partitions), equiv, crossings, placement,
+macros, grid, antenna, power (10.7 mW at the top's own cells; the
+partitions count only through their views, so it is an estimate), IR drop
+(1.43% at the 528 bump points of each rail, within the top's limit),
+corners and parasitics. structure failed on the register port's constant
+response fields and its unread byte-address, strobe and unused data bits;
+they are now allowed with their reasons, and structure passes on the same
+netlist (F3s, ``--only structure``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F3 figure
+   * - slack, setup
+     - -118 ps at SS (107 endpoints, TNS -3.07 ns), u_check.record_unc[0][7] to a clock gate's enable;
+       +22 ps TT, +95 ps FF
+   * - slack, hold
+     - func: -128 ps SS (axil_aresetn to ctrl_pin_rst_n_reg), -252 ps TT (792 endpoints),
+       -400 ps FF (1,527), scan_in[96] to the first flop of a top chain; shift: -89, -85, -78 ps;
+       output hold -12 ps at FF in shift on axil_rdata
+   * - clocks
+     - insertion 739 ps core, 689 ps control at SS; port registers 62.6 ps from the mean (limit 45.5,
+       12 of 212); clock pin slew 284 ps at TT on 34 pins of the tile_entry registers (limit 60)
+   * - electrical
+     - 6,354 pins over the slew limit at SS, scan_en without a buffer tree (as in the partition)
+   * - routing
+     - 8,841 router violations: 6,612 rect-only on M5 along the partitions' delay-line clock nets,
+       shorts on M2 to M7 (988), end-of-line and cut spacing around the east column's spine near
+       (490 to 515, 158 to 180) um
+   * - drc
+     - 4,239 markers in rules that stock blocks do not break, 3,761 of them M5 bends; 105 M6.W.3
+   * - lvs
+     - 96 shorts, VDD to VSS among them
+   * - rtl
+     - 197 of 5,778 registers unmatched, the register port's tile_entry arrays first
+   * - levels
+     - conv_part's own sign-off run does not pass
+
+Flat timing across the hierarchy (K3, below) reads setup 70 ps worse than
+the top's own run at SS, on paths into the partitions' weight loaders,
+which the partitions' views time only to their pins.
+
 Run F2 is the partition's sign-off run within ``make signoff`` from a clean
 checkout, on R3's layout, whole, in 35 minutes at ``-j 4``. Run F1 is
 ``signoff run signoff/conv_part.toml -j 3`` on R1's routed partition,
 whole, in 41 minutes. Run F1b repeats lock, structure, slack,
 clocks, electrical, sdc, exceptions and constrained after the functional
 SDC began to hold scan_en at 0 by case analysis.
+
+Own checks on F3, K2 and K3
+---------------------------
+
+Run K2 is ``make checks-layout`` within F3's ``make signoff``, on R3's and
+R4's databases:
+
+::
+
+   clock_layers conv_part off_trunk_runs 3 limit 0 (22 runs over 25 um, trunk M5/M6) FAIL
+   clock_layers conv_top off_trunk_runs 11 limit 0 (85 runs over 25 um, trunk M6/M7) FAIL
+   partition_utilization_pct 54.7 target 53 band 53 to 60 PASS
+   top_channel_um widest 11.880 narrowest 5.940 limit 12 PASS
+   top_partition_alignment_um 0.000 limit 0 PASS
+   slvt_share_pct conv_part   0.7 limit 32 (598 of 84152 cells) PASS
+   slvt_share_pct conv_top    1.4 limit 32 (402 of 29226 cells) PASS
+   slvt_share_pct hierarchy   0.7 limit 32 (5186 of 702442 cells) PASS
+
+In the partition, two leaf nets of one gated clock run 50.2 and 35.1 um on
+M3 and one 32.2 um on M4; at the top, 11 nets, the longest 96.1 um on M5
+in the channel between u_part0 and u_part1, and 86.4 um on M3 in the west margin. Flat
+timing and clock insertion stopped in K2 on a script fault (a top port
+passed to get_nets -of_objects, commit 9190caf). Run K3 ran them again with
+the corrected script on F3's outputs, both levels' final netlists and
+sign-off SPEFs with the eight copies stitched at their pins, two threads
+each, about 11 to 15 minutes and 9 GB a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func, SS
+     - -188.0
+     - -8,988
+     - -128.4
+     - -1,785
+   * - func, FF
+     - +31.1
+     - 0
+     - -333.1
+     - -21,826
+   * - shift, SS
+     - +5,857
+     - 0
+     - -36.7
+     - -274
+   * - shift, FF
+     - +6,220
+     - 0
+     - -68.0
+     - -3,615
+
+The worst setup paths at SS end in the partitions' weight loaders
+(u_part7/u_wload.wgt_chan[4], -188 ps) and at res_tvalid (-162 ps); the
+worst hold at SS is the control reset's pin register, as in F3, then
+partition input registers (u_part6/feat_valid_q, -37 ps) fed from the
+spine. Flat timing is worse than the top's own run by 70 ps of setup at SS
+and better by 67 ps of hold at FF, because the top's run sees the
+partitions only through their views.
+
+Clock insertion (K3, SS, func)::
+
+   clock_insertion_ps core_clk 997.5 limit 600 skew_ps 514.4 limit 100 (late latency 483.0 to 997.5, 121016 sinks) FAIL
+     u_part0  trunk 595.1, partition 273.6 to 369.7, skew 96.2, 14485 sinks
+     ...
+     u_part3  trunk 623.7, partition 273.5 to 369.7, skew 96.1, 14485 sinks
+     top      own registers 483.0 to 977.4, 5136 sinks
+   clock_insertion_ps ctrl_clk 834.2 limit 700 skew_ps 133.8 limit 100 (late latency 700.4 to 834.2, 623 sinks) FAIL
+
+The partitions' pins are reached at 593 to 628 ps, and inside each
+partition the registers follow 274 to 370 ps after the pin, so both the
+trunk and the partition tree must shrink to meet 600 ps; the top's own
+registers spread over 494 ps on the tap tree.
+
+Run S5 shifted every chain of the routed netlists within F3's ``make
+signoff``: 12 of 12 partition chains and 100 of 100 at the top (its 4 and
+the partitions' 96); run X2, the four-state run, passed 20 of 20.
 
 conv_part, F2
 -------------

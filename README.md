@@ -13,16 +13,19 @@ checker.
 ![conv_top after detailed routing: eight partitions, top logic in the spine and channels](runs/conv_top_route.png)
 
 The design is not signed off. `make signoff` has been run from a clean
-checkout into an empty build (runs R3, F2 and R4). It built conv_part to
-GDS and its views, and ran the partition's whole sign-off run (F2), which
-passes 19 checks and leaves rtl, IR drop, DRC, slack, clocks and electrical
-open. The top's first detailed route stopped at pin access (DRT-0073), the
-top's route stage was changed and the run continued in the same checkout
-with the stages already built kept by their stamps, as runs/runs.rst
-records. The top was routed with 8,841 router violations (R4); its sign-off run (F3) had not finished when this was written. Flat timing, clock insertion and the shift simulation of
-the routed top are listed under the open items. Every miss is listed in
-`signoff/pending` and below. The RTL is frozen at the commit named under RTL
-freeze.
+checkout into an empty build (runs R3, R4, F3 and K2, with F2 the
+partition's first sign-off run in it). It built conv_part and conv_top to
+GDS and views; the top's first detailed route stopped at pin access
+(DRT-0073), the top's route stage was changed, and the run continued in the
+same checkout with the stages already built kept by their content stamps,
+as runs/runs.rst records. Both levels' sign-off runs (F3) completed: the
+partition passes 19 checks and leaves rtl, IR drop, DRC, slack, clocks and
+electrical open; the top, routed with 8,841 router violations, passes 21
+checks once stale pending rows are taken out and leaves rtl, routing, DRC,
+LVS, slack, clocks, electrical and levels open. Flat timing and clock
+insertion across the hierarchy ran after it (K3) and miss. Every miss is
+listed in `signoff/pending` and below. The RTL is frozen at the commit
+named under RTL freeze.
 
 ## Targets
 
@@ -35,7 +38,10 @@ SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +13 ps, TT +240 ps, FF +289 ps; shift met | F2 |
 | hold, conv_part | met at every corner | func and shift SS -0.6 ps, TT -0.5 ps, FF -4.2 ps (8 endpoints) | F2 |
-| setup and hold, conv_top | met at SS and FF | not signed off; the flow's own extraction after detailed routing: WNS -98 ps, hold -487 ps at SS; 8,719 overflow at global route, 8,841 router violations after 13 rounds | R4 |
+| setup and hold, conv_top | met at SS and FF | setup -118 ps SS (107 endpoints), +22 TT, +95 FF; hold -128 ps SS, -252 TT, -400 FF (1,527 endpoints), shift -89 SS | F3 |
+| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
+| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 8,841 router violations (6,612 rect-only M5, 988 shorts), 4,239 DRC markers, 96 LVS shorts | F3 |
+| other checks, conv_top | pass | gatesim, equiv, crossings, placement, macros, grid, power, IR drop (1.43%), corners, parasitics, sdc pass; structure passes with the register port's allowances (F3s) | F3 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
 | bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines and branches 100% at both levels | F2, C3 |
@@ -48,13 +54,13 @@ SRAM views, so it is an estimate.
 | static IR drop, conv_part | 1% | 1.18% (VDD), 1.10% (VSS), beside the east register files | F2 |
 | slew and capacitance, conv_part | within the limits | 14,774 pins over: scan_en drives its 14,476 SE pins without a buffer tree, because the placement stage's port buffering and electrical repair pass over an input under case analysis | F2 |
 | clock slew, conv_part | 60 ps at TT | 88 ps on 9 pins | F2 |
-| clock insertion | 600 ps (700 through the divider) | partition's view 153 to 258 ps from its pin; the top's taps, partitions and control branch balanced at 674 to 696 ps (flow's estimate, not the flat check) | F2, R4 |
-| clock skew | 100 ps across the hierarchy | partition 87.7 ps, port registers 27.5 ps from the mean at SS (limit 45); the top's branch means within 22 ps of each other after the tree (flow's estimate) | F2, R4 |
-| clock wires over 25 um on trunk layers | every one | conv_part: 3 of 9 off (M2, M3) in R1; not measured on R3 or the routed top | K1 |
-| SLVT share | at most 32% of cells | 1.5% conv_part, 0.3% top (placed), 1.4% in all | K1 |
-| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K1 |
-| scan chains | at most 1,500 flops, each shifts | 12 of 1,206 or 1,207 a partition, 4 of 1,439 or 1,440 at the top; partition 12 of 12 shift at placement | R1, S3 |
-| four-state run after reset | no control output unknown | 20 of 20 checks pass | X1 |
+| clock insertion | 600 ps (700 through the divider) | 997.5 ps core clock (partition pins at 593 to 628 ps, then 274 to 370 ps inside), 834.2 ps control clock, flat at SS | K3 |
+| clock skew | 100 ps across the hierarchy | 514.4 ps core clock, 133.8 ps control clock, flat at SS; partition alone 87.7 ps, port registers 27.5 ps (partition) and 62.6 ps (top, limit 45.5) from the mean | K3, F3 |
+| clock wires over 25 um on trunk layers | every one | conv_part 3 of 22 off (M3, M4), conv_top 11 of 85 off (M2 to M5) | K2 |
+| SLVT share | at most 32% of cells | 0.7% conv_part, 1.4% top, 0.7% in all (routed) | K2 |
+| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K2 |
+| scan chains | at most 1,500 flops, each shifts | 12 of 1,206 or 1,207 a partition, 4 of 1,439 or 1,440 at the top; routed netlists: 12 of 12 partition chains, 100 of 100 at the top | S5 |
+| four-state run after reset | no control output unknown | 20 of 20 checks pass | X2 |
 | cells | about 256,000 in all | 84,152 a partition after routing, 24,709 of the top's own at placement, 697,925 in all | F2, R4 |
 | die | 2:1 rectangle | 670.08 x 335.04 um (224,504 um2) | R4 |
 
