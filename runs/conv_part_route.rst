@@ -172,3 +172,37 @@ that case analysis was added. Shift timing in F2 rests on that net too.
 Sign-off reads the partition's mean clock arrival as 324 ps at SS from the
 clock port, with its driving cell; the SS view, written without the
 driver, gives clock tree paths of 153 to 258 ps (R1: 156 to 260 ps).
+
+R5: scan enable tree, arrays kept as flops, hold margin 15 ps
+-------------------------------------------------------------
+
+Run R5 rebuilt conv_part from synthesis by ``make signoff-part`` in a
+working build, with commit eb01b98: the case analysis on scan_en lifted
+around port buffering and electrical repair at placement and global route,
+register arrays mapped with ``memory -nowiden -nordff`` before synthesis,
+and hold repaired with 15 ps of margin in place of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R5
+     - R3
+   * - synthesis
+     - 64,440 cells
+     - 65,526 cells
+   * - placement
+     - WNS +0.33 ps, no slew or capacitance violation (scan_en buffered)
+     - 
+   * - global route
+     - 3,466 hold buffers, 32 minutes (hold repair about 30)
+     - 161 hold buffers, 16 minutes
+   * - detailed route
+     - 0 violations, 23 minutes
+     - 0 violations, 41 minutes
+   * - sign-off (F4)
+     - 86,126 cells, 61.9%
+     - 84,152 cells, 61.4%
+
+Its sign-off run is F4 (runs/signoff.rst). The top has not been rebuilt on
+R5's views.

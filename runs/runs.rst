@@ -350,3 +350,23 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 
      - 12 of 12 partition chains, 100 of 100 top chains; 20 of 20
      - signoff.rst
+   * - R5
+     - conv_part
+     - make signoff-part, commit eb01b98: routed, GDS, views
+     - +89 (flow)
+     - 0
+     - 
+     - 
+     - 0 router violations
+     - 86,126 cells, 61.9%
+     - conv_part_route.rst
+   * - F4
+     - conv_part
+     - signoff run, whole, on R5
+     - +16 SS
+     - 0
+     - +1.6 SS, -3.7 TT, -7.4 FF
+     - 
+     - 22 (M6.W.3)
+     - 21 checks pass; open: rtl, ir 1.09%, drc, slack, electrical (3 pins)
+     - signoff.rst

@@ -10,6 +10,48 @@ top's ``signoff run`` whole (``-j 4`` each, side by side, about 45
 minutes), the scan and four-state simulations (S5, X2) and the own checks
 (K2). The partition's figures in F3 equal F2's, on the same layout.
 
+conv_part, F4
+-------------
+
+Run F4 is ``make signoff-part`` on R5's layout, whole, ``-j 4``, 36
+minutes::
+
+   SIGNOFF FAIL conv_part (not signed off): 21 passed; failed: clocks; open: rtl, ir, drc, slack, electrical,
+   record
+
+clocks failed only through its pending row: clock pin slew is 52.7 ps at
+TT (F2: 88 ps), port registers 28.7 ps from the mean, clock skew 84.3 ps,
+and the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F4
+     - F2
+   * - slack
+     - setup +16 ps SS, +239 TT, +286 FF; hold +1.6 ps SS, -3.7 ps TT, -7.4 ps FF (5 endpoints, input wgt_data[62] to its register)
+     - setup +13 ps SS; hold -0.6 ps SS, -4.2 ps FF (8 endpoints)
+   * - electrical
+     - 3 pins over 150 ps, worst 155.3 ps
+     - 14,774 pins, scan_en without a tree
+   * - ir
+     - 1.09% VSS, 1.07% VDD
+     - 1.18% VDD, 1.10% VSS
+   * - drc
+     - 22 M6.W.3
+     - 11 M6.W.3
+   * - rtl
+     - syn_pix_epoch, 710 of 14,445 registers, 200 of 663 memory inputs
+     - syn_pix_epoch, 547 registers, 212 memory inputs
+   * - power
+     - 66.8 mW
+     - 67.3 mW
+
+Mapping arrays with ``memory -nowiden -nordff`` did not clear the rtl
+check on the layout netlist, although a trial netlist had passed it; the
+difference between the two netlists is not diagnosed.
+
 conv_top, F3
 ------------
 

@@ -20,10 +20,13 @@ GDS and views; the top's first detailed route stopped at pin access
 same checkout with the stages already built kept by their content stamps,
 as runs/runs.rst records. Both levels' sign-off runs (F3) completed: the
 partition passes 19 checks and leaves rtl, IR drop, DRC, slack, clocks and
-electrical open; the top, routed with 8,841 router violations, passes 21
+electrical open (rebuilt since with a scan enable tree, R5 and F4: 21
+pass, open rtl, IR drop 1.09%, DRC, hold at TT and FF, 3 slew pins); the top, routed with 8,841 router violations, passes 21
 checks once stale pending rows are taken out and leaves rtl, routing, DRC,
 LVS, slack, clocks, electrical and levels open. Flat timing and clock
-insertion across the hierarchy ran after it (K3) and miss. Every miss is
+insertion across the hierarchy ran after it (K3) and miss. The top's figures (R4, F3, K3) come from the flow of commit
+4a016ee, the partition's newest (R5, F4) from commit eb01b98; the top has
+not been rebuilt on R5. Every miss is
 listed in `signoff/pending` and below. The RTL is frozen at the commit
 named under RTL freeze.
 
@@ -36,8 +39,8 @@ SRAM views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, conv_part | met at SS and FF, func and shift | func SS +13 ps, TT +240 ps, FF +289 ps; shift met | F2 |
-| hold, conv_part | met at every corner | func and shift SS -0.6 ps, TT -0.5 ps, FF -4.2 ps (8 endpoints) | F2 |
+| setup, conv_part | met at SS and FF, func and shift | func SS +16 ps, TT +239 ps, FF +286 ps; shift met | F4 |
+| hold, conv_part | met at every corner | SS +1.6 ps, TT -3.7 ps, FF -7.4 ps (5 endpoints, an input port to its register) | F4 |
 | setup and hold, conv_top | met at SS and FF | setup -118 ps SS (107 endpoints), +22 TT, +95 FF; hold -128 ps SS, -252 TT, -400 FF (1,527 endpoints), shift -89 SS | F3 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
 | DRC, routing and LVS, conv_top | none beyond a stock block; no short | 8,841 router violations (6,612 rect-only M5, 988 shorts), 4,239 DRC markers, 96 LVS shorts | F3 |
@@ -47,13 +50,13 @@ SRAM views, so it is an estimate.
 | bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines and branches 100% at both levels | F2, C3 |
 | mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | M4 |
 | mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F2, M4 |
-| gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist, once the bench holds assertions off through its first reset | F2 |
-| netlist against RTL, conv_part | equal | final against synthesis equal; final against RTL: 547 registers and 212 memory inputs not matched, because synthesis packs register arrays into wide words | F2 |
+| gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist | F4 |
+| netlist against RTL, conv_part | equal | final against synthesis equal; final against RTL: syn_pix_epoch, 710 registers and 200 memory inputs not matched (F2: 547 and 212); keeping arrays as flops in synthesis did not clear it | F4 |
 | LVS, grid, placement, macros, power, corners, parasitics, crossings, sdc, conv_part | pass | pass | F2 |
-| DRC and routing, conv_part | none beyond a stock block | 0 router violations; 11 M6 width faults (M6.W.3) on double-width clock wires | F2 |
-| static IR drop, conv_part | 1% | 1.18% (VDD), 1.10% (VSS), beside the east register files | F2 |
-| slew and capacitance, conv_part | within the limits | 14,774 pins over: scan_en drives its 14,476 SE pins without a buffer tree, because the placement stage's port buffering and electrical repair pass over an input under case analysis | F2 |
-| clock slew, conv_part | 60 ps at TT | 88 ps on 9 pins | F2 |
+| DRC and routing, conv_part | none beyond a stock block | 0 router violations; 22 M6 width faults (M6.W.3) on double-width clock wires | F4 |
+| static IR drop, conv_part | 1% | 1.09% (VSS), 1.07% (VDD), beside the east register files | F4 |
+| slew and capacitance, conv_part | within the limits | 3 pins over 150 ps, worst 155.3 ps; scan_en now buffered (F2: 14,774 pins over) | F4 |
+| clock slew, conv_part | 60 ps at TT | 52.7 ps (F2: 88 ps) | F4 |
 | clock insertion | 600 ps (700 through the divider) | 997.5 ps core clock (partition pins at 593 to 628 ps, then 274 to 370 ps inside), 834.2 ps control clock, flat at SS | K3 |
 | clock skew | 100 ps across the hierarchy | 514.4 ps core clock, 133.8 ps control clock, flat at SS; partition alone 87.7 ps, port registers 27.5 ps (partition) and 62.6 ps (top, limit 45.5) from the mean | K3, F3 |
 | clock wires over 25 um on trunk layers | every one | conv_part 3 of 22 off (M3, M4), conv_top 11 of 85 off (M2 to M5) | K2 |
