@@ -33,7 +33,7 @@ PART_ENV := LEVEL=conv_part OUT=$(PART) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=
 TOP_ENV := LEVEL=conv_top OUT=$(TOP) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=$(PERIOD_PS) \
   PART_SIDE=$(PART_SIDE) PLACE_DENSITY=0.50 PLACE_PADDING=0 MAX_FANOUT=$(MAX_FANOUT) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PART_VIEWS=$(VIEWS) GROUTE_ADJUST=M2:0.3,M3-M7:0.1 GROUTE_ITERATIONS=5 \
-  DROUTE_ITERATIONS=12 REPAIR_CORNERS=SS TRUNK_STEP=150 PIN_KEEPOUT=1.08 TAP_PINS=120
+  DROUTE_ITERATIONS=12 REPAIR_CORNERS=SS TRUNK_STEP=150 PIN_KEEPOUT=1.08 TAP_PINS=120 TAP_SPAN=40
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -138,8 +138,8 @@ synth-top: kit
 	  env $(TOP_SYNTH) RTL="$(TOP_RTL)" yosys -c flow/synth.tcl
 
 floorplan-top: synth-top views-part
-	@$(STAGE) $(TOP)/floorplan "flow/floorplan.tcl $(SESSION) $(TOP_SDC) $(TOP)/synth.v $(PART_VIEW_FILES)" "$(TOP_ENV)" \
-	  env $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl
+	@$(STAGE) $(TOP)/floorplan "flow/floorplan.tcl flow/margins_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/synth.v $(PART_VIEW_FILES)" "$(TOP_ENV)" \
+	  sh -c 'env $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl && env $(TOP_ENV) $(OPENROAD) flow/margins_top.tcl'
 
 scan-top: floorplan-top
 	@$(STAGE) $(TOP)/scan "flow/scan_swap.tcl $(SESSION) $(TOP)/floorplan.odb" "$(TOP_ENV)" \
@@ -150,8 +150,8 @@ pdn-top: scan-top
 	  env $(TOP_ENV) $(OPENROAD) flow/pdn.tcl
 
 global-top: pdn-top
-	@$(STAGE) $(TOP)/global "flow/global_place.tcl $(SESSION) $(TOP_SDC) $(TOP)/pdn.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
-	  env $(TOP_ENV) $(OPENROAD) flow/global_place.tcl
+	@$(STAGE) $(TOP)/global "flow/global_place_top.tcl flow/global_place.tcl $(SESSION) $(TOP_SDC) $(TOP)/pdn.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
+	  env $(TOP_ENV) $(OPENROAD) flow/global_place_top.tcl
 
 stitch-top: global-top
 	@$(STAGE) $(TOP)/stitch "flow/stitch.tcl $(SESSION) $(TOP)/global.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(TOP_SCAN)" \
@@ -180,8 +180,8 @@ route-top: groute-top
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute_top.tcl
 
 eco-top: route-top
-	@$(STAGE) $(TOP)/eco "flow/eco.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
-	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl
+	@$(STAGE) $(TOP)/eco "flow/eco_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
+	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl
 
 finish-top: eco-top
 	@$(STAGE) $(TOP)/finish "flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \

@@ -139,6 +139,33 @@ for {set half 0} {$half < 2} {incr half} {
 [$divider findITerm CLK] connect $root_net
 $divider setLocation [ord::microns_to_dbu [expr {$centre_x + 1.5}]] [ord::microns_to_dbu [expr {$spine_y + 2.0}]]
 $divider setPlacementStatus PLACED
+
+# The divider's toggle register and the cells between it and the gate's enable stand beside the gate. Placed by
+# the reset logic at the southwest corner, its enable path crossed the die and missed setup by 32 ps (run P8).
+set toggle [$block findInst u_clkrst.divider_reg]
+set moved [list $toggle]
+set queue [list $toggle]
+while {[llength $queue]} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set next [$load getInst]
+      if {[$load isInputSignal] && $next ne $divider && $next ni $moved &&
+          [regexp {^(INV|BUF)} [[$next getMaster] getName]] && [llength [[$load getNet] getITerms]] <= 3} {
+        lappend moved $next
+        lappend queue $next
+      }
+    }
+  }
+}
+foreach inst $moved {
+  $inst setLocation [ord::microns_to_dbu [expr {$centre_x + 3.0}]] [ord::microns_to_dbu [expr {$spine_y + 3.0}]]
+  $inst setPlacementStatus PLACED
+}
+puts "[llength $moved] cells of the divider's enable path moved beside its gate"
 set control_x 0.0
 set control_y 0.0
 set control_sinks [$control_net getITerms]
@@ -177,6 +204,14 @@ source flow/clock_gates.tcl
 # The top's registers and clock gates hang on taps of the H-tree, each on the nearest root, half or column buffer,
 # with a tap buffer at the group's centre. Tap nets are named apart from the spine's (clkbuf_tap_*), so that the
 # trunk rule stays on the trunk and spine.
+# Only the column buffers feed taps. A tap on the root or a half buffer arrives about 300 or 200 ps before the
+# partitions' registers and needed up to ten delay buffers (run P6).
+set tap_sources {}
+for {set i 0} {$i < [llength $sources]} {incr i} {
+  if {[string match clkbuf_spine_column_* [[lindex [lindex $sources $i] 0] getName]]} {
+    lappend tap_sources $i
+  }
+}
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] eq $pin_buffer} {
@@ -187,7 +222,7 @@ foreach iterm [$clock_net getITerms] {
   set y [ord::dbu_to_microns $y]
   set best 0
   set best_distance {}
-  for {set i 0} {$i < [llength $sources]} {incr i} {
+  foreach i $tap_sources {
     lassign [lindex $sources $i] net source_x source_y
     set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
     if {$best_distance eq {} || $distance < $best_distance} {
@@ -197,28 +232,63 @@ foreach iterm [$clock_net getITerms] {
   }
   dict lappend groups $best [list $iterm $x $y]
 }
-# A group is split into taps of at most TAP_PINS clock pins that lie together, so that each tap's tree stays
-# small; one tap for every pin of a source reached 695 ps at the west pin registers over eight levels (run P5).
-proc split_members {members limit} {
+# A group is split into taps of at most TAP_PINS clock pins within TAP_SPAN um a side, so that each tap's tree stays
+# small. One tap for every pin of a source reached 695 ps at the west pin registers over eight levels (run P5), and
+# a tap over 88 by 161 um of the west and south margins spread its registers over 41 ps (run P6).
+proc split_members {members limit span} {
   set count [llength $members]
-  if {$count <= $limit} {
-    return [list $members]
-  }
-  set groups [expr {int(ceil(double($count) / $limit))}]
-  set first_count [expr {int(round(double($count) * ($groups / 2) / $groups))}]
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $limit && $width <= $span && $height <= $span || $count < 2} {
+    return [list $members]
+  }
+  set groups [expr {max(2, int(ceil(double($count) / $limit)))}]
+  set first_count [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $members]
-  return [concat [split_members [lrange $sorted 0 [expr {$first_count - 1}]] $limit] \
-    [split_members [lrange $sorted $first_count end] $limit]]
+  return [concat [split_members [lrange $sorted 0 [expr {$first_count - 1}]] $limit $span] \
+    [split_members [lrange $sorted $first_count end] $limit $span]]
+}
+
+# A tap feed runs in the channels: along the spine, then down the vertical channel or margin at the tap's x, or, for
+# a tap in the south or north margin, at the nearest channel's x. Straight feeds crossed the partitions, where the
+# global router finds no vertical track, and a feed to the south margin read 111 ps after global routing (run P7).
+set free_bands {}
+set band_start 0.0
+foreach x [lsort -real [lmap k {0 1 2 3} {ord::dbu_to_microns [[[$block findInst u_part$k] getBBox] xMin]}]] {
+  lappend free_bands [list $band_start $x]
+  set band_start [expr {$x + $::env(PART_SIDE)}]
+}
+lappend free_bands [list $band_start [ord::dbu_to_microns [$die xMax]]]
+set spine_low [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMax]]
+set spine_high [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMin]]
+
+# the corners of a feed, each of which gets a buffer so that no leg of it can be routed across a partition
+proc feed_corners {source_x tap_x tap_y} {
+  global free_bands spine_y spine_low spine_high
+  if {$tap_y >= $spine_low && $tap_y <= $spine_high} {
+    return {}
+  }
+  set best_x {}
+  foreach band $free_bands {
+    lassign $band low high
+    if {$tap_x >= $low && $tap_x <= $high} {
+      return [list [list $tap_x $spine_y]]
+    }
+    set centre [expr {($low + $high) / 2}]
+    if {$best_x eq {} || abs($centre - $tap_x) < abs($best_x - $tap_x)} {
+      set best_x $centre
+    }
+  }
+  return [list [list $best_x $spine_y] [list $best_x $tap_y]]
 }
 
 set taps {}
 dict for {source members} $groups {
   set part 0
-  foreach group [split_members $members $::env(TAP_PINS)] {
+  foreach group [split_members $members $::env(TAP_PINS) $::env(TAP_SPAN)] {
     set sum_x 0.0
     set sum_y 0.0
     foreach member $group {
@@ -226,8 +296,20 @@ dict for {source members} $groups {
       set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
     set count [llength $group]
-    set tap [clock_buffer "clkbuf_tap_${source}_$part" BUFx24_ASAP7_75t_SL [expr {$sum_x / $count}] \
-      [expr {$sum_y / $count}] [lindex [lindex $sources $source] 0]]
+    set tap_x [expr {$sum_x / $count}]
+    set tap_y [expr {$sum_y / $count}]
+    lassign [lindex $sources $source] source_net source_x
+    set feed $source_net
+    set from [list $source_x $spine_y]
+    set leg 0
+    foreach corner [concat [feed_corners $source_x $tap_x $tap_y] [list [list $tap_x $tap_y]]] {
+      set at_corner [expr {$corner ne [list $tap_x $tap_y]}]
+      set feed [repeat_along "clkbuf_feed_${source}_${part}_$leg" BUFx16f_ASAP7_75t_SL $feed \
+        [list $from [list [lindex $from 0] [lindex $corner 1]] $corner] $step $at_corner]
+      set from $corner
+      incr leg
+    }
+    set tap [clock_buffer "clkbuf_tap_${source}_$part" BUFx24_ASAP7_75t_SL $tap_x $tap_y $feed]
     set tap_net [[$tap findITerm Y] getNet]
     foreach member $group {
       set iterm [lindex $member 0]
