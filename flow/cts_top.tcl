@@ -139,33 +139,6 @@ for {set half 0} {$half < 2} {incr half} {
 [$divider findITerm CLK] connect $root_net
 $divider setLocation [ord::microns_to_dbu [expr {$centre_x + 1.5}]] [ord::microns_to_dbu [expr {$spine_y + 2.0}]]
 $divider setPlacementStatus PLACED
-
-# The divider's toggle register and the cells between it and the gate's enable stand beside the gate. Placed by
-# the reset logic at the southwest corner, its enable path crossed the die and missed setup by 32 ps (run P8).
-set toggle [$block findInst u_clkrst.divider_reg]
-set moved [list $toggle]
-set queue [list $toggle]
-while {[llength $queue]} {
-  set queue [lassign $queue inst]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set next [$load getInst]
-      if {[$load isInputSignal] && $next ne $divider && $next ni $moved &&
-          [regexp {^(INV|BUF)} [[$next getMaster] getName]] && [llength [[$load getNet] getITerms]] <= 3} {
-        lappend moved $next
-        lappend queue $next
-      }
-    }
-  }
-}
-foreach inst $moved {
-  $inst setLocation [ord::microns_to_dbu [expr {$centre_x + 3.0}]] [ord::microns_to_dbu [expr {$spine_y + 3.0}]]
-  $inst setPlacementStatus PLACED
-}
-puts "[llength $moved] cells of the divider's enable path moved beside its gate"
 set control_x 0.0
 set control_y 0.0
 set control_sinks [$control_net getITerms]
