@@ -4,8 +4,7 @@ MAX_FANOUT ?= 16
 PERIOD_PS := 909
 
 # partition side, 582 rows: the netlist that enters global placement (cells with scan flops and taps, and the
-# memories) fills 52.9% of it. The row count is even: with 581 rows the top rail was VSS, which only 3 via stacks
-# reached, and it dropped 5.5% (run F6).
+# memories) fills 52.9% of it.
 PART_SIDE := 157.14
 
 KIT := build/kit

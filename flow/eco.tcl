@@ -51,9 +51,10 @@ foreach inst [$block getInsts] {
 # Hold is repaired on the extracted wires at every corner in both modes, and the slew limit before it, since a
 # resized driver changes the hold paths behind it. Both keep a margin, because the block is routed again after the
 # edits: with 4 ps of hold margin and none on slew, run F5 read 2 hold misses of 1.7 ps and 36 slew pins up to
-# 159 ps, and with 8 ps and 10% run F6 still read 8 misses of up to 5.1 ps at FF and 10 pins up to 152.7 ps.
+# 159 ps, with 8 ps and 10% run F6 read 8 misses of up to 5.1 ps at FF and 10 pins up to 152.7 ps, and with 15 ps
+# and 20% run F7 read no hold miss and one pin at 151.5 ps, an input buffer's 100 um wire.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 15
 # the top's shift mode is left to its own sessions after global routing (flow/hold.tcl)

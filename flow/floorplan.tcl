@@ -38,9 +38,12 @@ if {$level eq "conv_part"} {
   initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
 
   # The outermost rows are dropped, because their rails would lie on the die edge, where no via to the straps fits.
+  # The second row under the north edge goes too: its top rail lies 78 nm from the signal pins on M5, which left
+  # it only the 3 via stacks outside the pin span and a drop of 5.5% (VSS with 581 rows in run F6, VDD with 582
+  # in F7).
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] == 0 || [$box yMax] == [um $side]} {
+    if {[$box yMin] == 0 || [$box yMax] >= [um $side] - [$box dy]} {
       odb::dbRow_destroy $row
     }
   }

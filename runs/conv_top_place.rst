@@ -126,3 +126,71 @@ arrival, and the registers hang on west taps whose trees reach them 150
 to 210 ps later (ctrl_pin_rst_n_reg at 780 ps against a mean of about
 570). The next step is a tap of their own beside the west pins, balanced
 to the mean and not to the latest branch.
+
+Runs P7 to P10
+--------------
+
+Runs P7 to P10 took the top from synthesis to global routing (P8 and P10
+were stopped during hold repair) on an abstract written from run R9's
+tree-stage database (side 157.14 um) and R7's timing views, four threads
+each, to fix the tree and placement before the top is built on R9's final
+views. Figures are the flow's own at SS on global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the run before
+     - overflow, first pass
+     - WNS after repair (ps)
+     - hold, func SS (ps)
+   * - P7
+     - taps of at most 40 um a side, fed only from the column buffers;
+       routability-driven placement
+     - 8,382 (M2 1,756, M3 3,846)
+     - -20.3
+     - -120.4 (FF func -6.3, shift +10.9 SS and +10.0 FF)
+   * - P8
+     - tap feeds routed through the channels, with a buffer at each corner
+     - 8,787
+     - -31.8 at the tree stage
+     - stopped
+   * - P9
+     - P8 without routability-driven placement
+     - 10,107
+     - -18.4
+     - (in hold repair at this record)
+   * - P10
+     - P9 with the divider register moved beside its gate
+     - 10,080
+     - -80.8
+     - stopped
+
+P7 against P6: the west pin registers no longer share one tap over 88 by
+161 um of the margins (41 ps of spread, the reset pin register 230 ps after
+the control clock's mean), and the worst hold miss fell from -212.6 to
+-120.4 ps. It is the same path, axil_aresetn into ctrl_pin_rst_n_reg, whose
+tap in the south margin was fed from column 0 by a repair buffer pair
+straight across partition 0 (wire16403 and wire16402, 111 ps on global-route
+parasitics against about 30 on placement).
+
+Routability-driven placement cut the overflow at the two spine crossings
+(x = 475 to 575 um: 2,875 in P6, 1,575 in P7; x = 150 to 200 um: 975 and
+660), but in every run from P7 on most of the overflow lies over partition
+0 itself: about 13 nets of the register block run from cells placed in the
+south margin at x = 50 to 100 um straight up to the distributor at the
+spine (net16223 from _31174_ to u_clkrst.ctrl_pin_last_n_reg, net16240 to
+u_dist.src_inj[16]), 262 overflowed edges each. Every gcell over a
+partition reads a vertical capacity of 0: the global router puts no guide
+on M7 over a partition (one in P7), although the abstract blocks only M1 to
+M6. That cause was not found. The margins outside the partitions'
+pin edges are now kept free of logic by soft blockages, except the corner
+beside the register port's pins, and the tap feeds run through the
+channels.
+
+P10 moved the divider's toggle register beside its gate at the centre,
+since its enable path crossed the die (-31.8 ps at the tree stage in P8).
+Its next-state logic stayed at the southwest corner, and the reset path
+into it missed setup by 80.8 ps after repair; without the move, repair
+closes the enable path (P9, -18.4 ps on a merge FIFO path). The move was
+dropped.
