@@ -513,10 +513,30 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
    * - R9
      - conv_part
      - make views-part, side 157.14 um (582 rows), commit 1d2b823
-     - 
-     - 
-     - 
-     - 
-     - 
-     - tree stage: 763 gate clones, registers 200 to 277 ps at SS, WNS +0.34 ps; global routing under way at the close of this record
+     - +11.35 (ECO)
+     - 0
+     - +6.46 (ECO, SS and FF)
+     - 0
+     - 0 router violations
+     - tree stage: 763 gate clones, registers 200 to 277 ps at SS; 6,472 hold buffers at global route, 3,462 more and 533 slew buffers in the ECO
      - signoff.rst
+   * - F7
+     - conv_part
+     - make signoff-part on R9, whole
+     - +11.3 SS
+     - 0
+     - +14.5 SS, +9.8 TT, +1.7 FF
+     - 
+     - 0
+     - 24 pass; slack and clocks pass (clock slew 42.0 ps TT); open: ir 5.51% VDD (topmost rail under the pin edge), electrical (1 pin, 151.5 ps), record
+     - signoff.rst
+   * - P7 to P10
+     - conv_top
+     - early top to global route on an abstract of R9: 40 um taps from the column buffers, channel feeds, routability-driven placement, divider move (P10)
+     - -20.3 (P7), -18.4 (P9), -80.8 (P10)
+     - 
+     - -120.4 (P7, func SS)
+     - 8,382 (P7), 8,787 (P8), 10,107 (P9), 10,080 (P10)
+     - 
+     - most overflow over partition 0 from register-block logic in the south margin
+     - conv_top_place.rst

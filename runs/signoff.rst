@@ -10,6 +10,59 @@ top's ``signoff run`` whole (``-j 4`` each, side by side, about 45
 minutes), the scan and four-state simulations (S5, X2) and the own checks
 (K2). The partition's figures in F3 equal F2's, on the same layout.
 
+conv_part, F7
+-------------
+
+Run F7 is ``make signoff-part`` (``signoff run signoff/conv_part.toml -j 4``)
+on R9's layout (commit 1d2b823 for the partition's stages, side 157.14 um,
+582 rows), whole, about 40 minutes::
+
+   SIGNOFF FAIL conv_part (not signed off): 24 passed; failed: slack, clocks; open: ir, electrical, record
+
+slack and clocks failed only through their pending rows, which are
+removed: setup and hold are met at every corner in both modes, and the
+clock slew limit holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F7 (R9)
+     - F6 (R7)
+   * - clocks
+     - pass: slew 42.0 ps at TT; mean arrival 210.0 ps SS, skew 77.7 ps,
+       port skew 21.8 ps
+     - slew 80.9 ps at TT on 31 pins; 206.5 ps, 54.4 ps, 22.0 ps
+   * - slack
+     - pass: setup +11.3 ps SS; hold +14.5 SS, +9.8 TT, +1.7 ps FF
+     - setup +17.2 ps SS; hold +5.2 SS, +2.8 TT, -5.1 ps FF
+   * - electrical
+     - 1 pin over 150 ps: 151.5 ps at u_wload.wgt_data[50]_reg/D
+     - 10 pins, worst 152.7 ps
+   * - ir
+     - 5.51% VDD on the topmost rail
+     - 5.50% VSS on the topmost rail
+   * - rtl, equiv, lvs, drc, routing, gatesim, bench, coverage, mutants
+     - pass (0 DRC markers, 0 router violations, 24 of 24 gate-level runs)
+     - pass
+   * - cells, utilization, power
+     - 81,371, 58.7%, 69.3 mW
+     - 75,176, 56.7%, 67.8 mW
+
+::
+
+   fail drop/VDD: 5.5126 % (at most 1), 38.6 mV at go_pw_shift_q[2]_reg (62.424, 156.87)
+   fail slew/func/SS: 1 pins over; worst u_wload.wgt_data[50]_reg/D 0.1515 ns (at most 0.15)
+
+With 582 rows the topmost rail is VDD and drops as VSS did with 581, so the
+row count was not the cause. The 3 via stacks that reach the rail stand at
+x = 0.43, 5.83 and 151.63 um, outside the span of the 288 signal pins
+(10.89 to 148.65 um): the M5 pins on the north edge lie 78 nm above the
+rail, and no M4 to M5 via fits under them. The bottom rail has 19 stacks.
+The row under the pin edge is now dropped as well (commit 1a1b120, run
+R11). The slew pin is the 100 um wire from an input buffer to its register;
+the ECO's slew margin is now 30%.
+
 conv_part, F6
 -------------
 
