@@ -62,3 +62,15 @@ Only conv_part was edited. The top's report rests on the same code with
 its own trunk layers and was not given a moved wire. No clock net of
 either level is unrouted, so the check's unrouted branch has not been seen
 to fire.
+
+Run K4 on R9
+------------
+
+Run K4 is checks/clock_layers.tcl on R9's routed partition, whose gated
+groups are held to 20 um a side. No clock wire over 25 um lies off M5 and
+M6, where R7 had 7 of 27, five of them gated nets of groups up to 93 um
+wide::
+
+   clock_layers conv_part off_trunk_runs 0 limit 0 (20 runs over 25 um, trunk M5/M6, 0 clock nets unrouted) PASS
+
+The top's report waits for the routed top of run R10.
