@@ -114,8 +114,8 @@ eco-part: route-part
 	  env $(PART_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl
 
 finish-part: eco-part
-	@$(STAGE) $(PART)/finish "flow/finish.tcl $(SESSION) $(PART_SDC) $(PART)/eco.odb" "$(PART_ENV)" \
-	  env $(PART_ENV) $(OPENROAD) flow/finish.tcl
+	@$(STAGE) $(PART)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(PART_SDC) $(PART)/eco.odb" "$(PART_ENV)" \
+	  sh -c 'env $(PART_ENV) $(OPENROAD) flow/slew_twins.tcl && env $(PART_ENV) $(OPENROAD) flow/finish.tcl'
 
 gds-part: finish-part
 	@$(STAGE) $(PART)/gds "flow/stream.py $(PART)/final.def" "$(KIT_LEFS) $(KIT_GDS)" \
@@ -183,8 +183,8 @@ eco-top: route-top
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl
 
 finish-top: eco-top
-	@$(STAGE) $(TOP)/finish "flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
-	  env $(TOP_ENV) $(OPENROAD) flow/finish.tcl
+	@$(STAGE) $(TOP)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
+	  sh -c 'env $(TOP_ENV) $(OPENROAD) flow/slew_twins.tcl && env $(TOP_ENV) $(OPENROAD) flow/finish.tcl'
 
 # KLayout finds a relative LEF path from the DEF's folder, so the partition's LEF is given in full.
 gds-top: finish-top gds-part

@@ -8,6 +8,24 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $out/reports
 
+# SLVT twins for the drivers of slew violators (flow/slew_twins.tcl)
+if {[file exists $out/slew_twins.txt]} {
+  set channel [open $out/slew_twins.txt]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name twin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance $name to swap"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts "$name now $twin"
+  }
+  close $channel
+}
+
 # filler only, since decap placed after routing can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
