@@ -104,3 +104,41 @@ had not finished; its first reports list router and cut faults around the
 east column's spine (for example Cut_Short on V2 at 491.9, 172.1 um).
 Not checked here: the top's GDS beyond its streaming, its views, flat
 timing, insertion and the routed top's shift simulation.
+
+Run R10
+-------
+
+Run R10 is ``make views-top`` on R9's partition views with the tree and
+placement of runs P7 to P10 (commits 68521e6 and 42a5b16): taps of at most
+40 um a side fed from the column buffers through the channels, soft
+blockages over the margins outside the partitions' pin edges, and
+routability-driven placement. At the tree stage the branches came to 548 to
+601 ps after balancing and setup was met (+1.2 ps).
+
+Global routing read 8,856 overflow (M2 3,939, M4 1,331, M6 1,632, M3
+1,586). None of it now lies over a partition. Most of it lies where the
+west vertical channel crosses the spine (x = 150 to 250 um: about 5,700)
+and at the east crossing (about 1,640), where the placement picture shows
+the top's flops packed into the vertical channels above and below the
+spine. After repair, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R10
+   * - setup WNS, TNS (func)
+     - -81.2 ps (u_dist.pw_shift_q[0] to a merge FIFO), -1,406 ps
+   * - hold, func SS
+     - -166.8 ps, axil_aresetn into ctrl_pin_rst_n_reg
+   * - hold, func FF
+     - -91.1 ps (1,960 hold buffers in its session)
+   * - hold, shift SS and FF
+     - +10.3 ps, +9.9 ps
+
+The pin register's clock reaches it at 757 ps against the control clock's
+mean of about 525 ps: the feed to its tap runs from column 0 west along the
+spine and down the west margin, and its first leg, on column 0's net with
+36 loads, took 173 ps. The detailed router was started with this overflow,
+so that the new structure's routed figures could be read; it stood at
+54,965 violations after its first round and 13,569 after its ninth.

@@ -540,3 +540,33 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 
      - most overflow over partition 0 from register-block logic in the south margin
      - conv_top_place.rst
+   * - R10
+     - conv_top
+     - make views-top on R9's views, commits 68521e6 and 42a5b16: 40 um taps from the column buffers through the channels, margins kept free of logic, routability-driven placement
+     - -81.2 (global route)
+     - -1,406
+     - -166.8 (func SS), -91.1 (func FF), +10.3 and +9.9 (shift)
+     - 8,856
+     - 54,965 router violations after round 1, 13,569 after round 9
+     - tree stage: 72 taps, branches 548 to 601 ps, WNS +1.2
+     - conv_top_route.rst
+   * - R11
+     - conv_part
+     - make views-part, commit 1a1b120: row under the pin edge dropped, ECO slew margin 30%
+     - +5.84 (ECO)
+     - 0
+     - +0.02 (ECO, SS and FF)
+     - 0
+     - 0 router violations
+     - 5,831 hold buffers at global route
+     - signoff.rst
+   * - F8
+     - conv_part
+     - make signoff-part on R11, whole
+     - +5.8 SS
+     - 0
+     - +10.6 SS, +5.2 TT, +0.015 FF
+     - 
+     - 0
+     - 24 pass; ir 0.933%, slack and clocks pass; open: electrical (2 pins, 157.7 ps), record
+     - signoff.rst

@@ -10,6 +10,51 @@ top's ``signoff run`` whole (``-j 4`` each, side by side, about 45
 minutes), the scan and four-state simulations (S5, X2) and the own checks
 (K2). The partition's figures in F3 equal F2's, on the same layout.
 
+conv_part, F8
+-------------
+
+Run F8 is ``make signoff-part`` in a checkout of commit 1a1b120 on run
+R11's layout (the row under the pin edge dropped, the ECO's slew margin at
+30%), whole, 35 minutes::
+
+   SIGNOFF FAIL conv_part (not signed off): 24 passed; failed: ir, slack, clocks; open: electrical, record
+
+ir, slack and clocks failed only through their pending rows, which that
+checkout still held: the drop is 0.933% against 1%, and setup and hold are
+met at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F8 (R11)
+     - F7 (R9)
+   * - ir
+     - 0.933%
+     - 5.51% VDD on the rail under the pin edge
+   * - slack
+     - setup +5.8 ps SS; hold +10.6 SS, +5.2 TT, +0.015 ps FF
+     - setup +11.3 ps SS; hold +14.5 SS, +9.8 TT, +1.7 ps FF
+   * - clocks
+     - slew 44.5 ps TT; mean arrival 206.0 ps SS, skew 60.2 ps, port skew
+       23.8 ps
+     - 42.0 ps; 210.0 ps, 77.7 ps, 21.8 ps
+   * - electrical
+     - 2 pins: 157.7 ps and 152.4 ps
+     - 1 pin: 151.5 ps
+   * - cells, utilization, power
+     - 81,045, 58.6%, 69.2 mW
+     - 81,371, 58.7%, 69.3 mW
+
+The worst hold path at FF is a scan path inside u_check (v_odd[5] to
+v_odd[12], +0.015 ps). The slew pins are again registers of the weight
+loader at the end of a 100 um wire from a BUFx2 input buffer: the ECO
+repaired them on the extracted wires, and the second routing made those
+wires slower again, with a 30% margin as with 20%. The finishing stage now
+lists the drivers of slew violators on the extracted wires and swaps each
+to its SLVT twin, which has the same footprint, so that no wire moves (run
+R11b).
+
 conv_part, F7
 -------------
 
