@@ -570,3 +570,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 0
      - 24 pass; ir 0.933%, slack and clocks pass; open: electrical (2 pins, 157.7 ps), record
      - signoff.rst
+   * - R11b, F9
+     - conv_part
+     - R11 through the finishing stage of commit ce0fe5e (two input buffers to SLVT); signoff run --record, whole, in a checkout of 96b3514
+     - +5.8 SS
+     - 0
+     - +10.6 SS, +5.2 TT, +0.015 FF
+     - 
+     - 0
+     - SIGNOFF PASS, 28 checks; drop 0.933%, no slew pin over, figures recorded in runs/signoff.csv
+     - signoff.rst

@@ -10,6 +10,51 @@ top's ``signoff run`` whole (``-j 4`` each, side by side, about 45
 minutes), the scan and four-state simulations (S5, X2) and the own checks
 (K2). The partition's figures in F3 equal F2's, on the same layout.
 
+conv_part, F9: SIGNOFF PASS
+---------------------------
+
+Run F9 is ``signoff run signoff/conv_part.toml -j 4 --record`` in a
+checkout of commit 96b3514 on run R11b, whole, 36 minutes. R11b is R11's
+routed database through the new finishing stage (commit ce0fe5e), which
+swapped the two input buffers that drove the F8 slew pins, BUFx2 in LVT,
+to their SLVT twins without moving a wire::
+
+   SIGNOFF PASS conv_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check wrote its 14 figures to runs/signoff.csv and compared
+none, as the first record of this level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F9 (R11b)
+   * - setup, func
+     - +5.8 ps SS, +225.3 ps TT, +272.3 ps FF
+   * - hold, func and shift
+     - +10.6 ps SS, +5.2 ps TT, +0.015 ps FF
+   * - slew
+     - 0 pins over, worst 148.1 ps at u_wload.kept[8]_reg/D (SS)
+   * - clocks
+     - slew 44.5 ps TT, mean arrival 206.0 ps SS, skew 60.2 ps, port skew
+       23.8 ps
+   * - static drop
+     - 0.933%
+   * - DRC, router violations, LVS
+     - 0, 0, pass
+   * - RTL against layout
+     - 53 of 53 outputs, 663 of 663 memory inputs, 14,166 of 14,533
+       registers proved, 0 differences in 64 random runs of 20,000 cycles
+   * - mutants
+     - 28 of 30, 16 of 20 in control logic
+   * - cells, utilization, power
+     - 81,045, 58.6%, 69.2 mW
+
+The margins are thin: hold at FF is met by 0.015 ps on a scan path inside
+u_check, setup at SS by 5.8 ps and the worst slew pin by 1.9 ps. The top
+of run R10 is built on R9's views, not on R11b's; the partition's pins and
+outline are the same in both.
+
 conv_part, F8
 -------------
 
