@@ -275,7 +275,17 @@ dict for {source members} $groups {
     set feed $source_net
     set from [list $source_x $spine_y]
     set leg 0
-    foreach corner [concat [feed_corners $source_x $tap_x $tap_y] [list [list $tap_x $tap_y]]] {
+    set corners [concat [feed_corners $source_x $tap_x $tap_y] [list [list $tap_x $tap_y]]]
+    # A tap beside the clock pin takes the pin's buffer and is brought to the target by the delay buffers below. Fed
+    # from column 0 along the spine and down the west margin, the pin registers of the register port there arrived
+    # about 230 ps after the control clock's mean (run R10: ctrl_pin_rst_n_reg at 757 ps, hold -166.8 ps from
+    # axil_aresetn, whose budget counts from that mean).
+    if {hypot($tap_x - 2.0, $tap_y - $pin_y) < 1.5 * $::env(TAP_SPAN)} {
+      set feed [[$pin_buffer findITerm Y] getNet]
+      set corners {}
+      puts [format "tap %s_%d beside the clock pin at (%.1f, %.1f) um takes the pin's buffer" $source $part $tap_x $tap_y]
+    }
+    foreach corner $corners {
       set at_corner [expr {$corner ne [list $tap_x $tap_y]}]
       set feed [repeat_along "clkbuf_feed_${source}_${part}_$leg" BUFx16f_ASAP7_75t_SL $feed \
         [list $from [list [lindex $from 0] [lindex $corner 1]] $corner] $step $at_corner]

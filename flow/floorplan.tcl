@@ -176,11 +176,14 @@ if {$level eq "conv_part"} {
   }
 }
 
-# pins in a line along one edge, at a pitch of whole tracks
+# Pins in a line along one edge, at a pitch of whole tracks. A pin is as wide as the layer's wire: the layers carry
+# the rect-only rule, and a 24 nm M5 wire ending on a 32 nm pin left three rect-only faults at every partition pin
+# that the top reaches (6,612 of run R10's 12,443 router violations after round 10, and the M5 bends of run F3).
 proc place_pin_line {terms layer edge start pitch} {
   global block
   set die [$block getDieArea]
-  set size [expr {$layer in {M4 M6} ? {0.192 0.032} : {0.032 0.192}}]
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set size [expr {$layer in {M4 M6} ? [list 0.192 $width] : [list $width 0.192]}]
   set position $start
   foreach term $terms {
     switch $edge {
