@@ -66,9 +66,12 @@ clock-layer report misses.
 Pins
 ----
 
-Signal pins are 0.032 um wide and reach 0.192 um in from the die edge, on
-M6 along the west and east edges and on M5 along the south and north
-edges. The spine runs east to west at y = 161.52 to 173.52 um.
+Signal pins are as wide as their layer's wire and reach 0.192 um in from
+the die edge: 0.032 um on M6 along the west and east edges and 0.024 um on
+M5 along the south and north edges, from commit dcf60be on (the layouts of
+R3 and R4 had 0.032 um pins on M5 too, and a 0.024 um wire ending on such a
+pin breaks the layer's rect-only rule). The same holds for conv_part's pins
+on M5. The spine runs east to west at y = 161.52 to 173.52 um.
 
 .. list-table:: Pins of conv_top (R4)
    :header-rows: 1
@@ -180,6 +183,11 @@ so the master's enable logic may use 455 ps of the core cycle.
 Because both ends of every AXI4-Lite and irq path act only on control
 edges, the SoC times these paths as two-cycle paths of clk. The block's own
 constraints give them 730 ps of the 1.818 ns control period at the pins.
+axil_aresetn is the exception: a register on clk samples it at the pin, so
+it has the core input budget of rst_n, 455 ps from the mean core clock
+arrival. Against the control clock's 730 ps, setup and hold at that
+register could not both be met (run R12 at global routing: setup -72.9 ps
+after hold repair, hold -8.3 ps).
 
 Resets
 ------
@@ -251,11 +259,11 @@ against an interface's data direction keeps that interface's budget.
      - core_clk
      - 410 ps
      - 3 ns
-   * - axil\_* and irq
+   * - axil\_* other than axil_aresetn, and irq
      - ctrl_clk
      - 730 ps
      - 3 ns
-   * - rst_n, ctrl_phase, scan_en, scan_in, scan_out
+   * - rst_n, axil_aresetn, ctrl_phase, scan_en, scan_in, scan_out
      - core_clk
      - 455 ps
      - 3 ns

@@ -194,3 +194,89 @@ Its next-state logic stayed at the southwest corner, and the reset path
 into it missed setup by 80.8 ps after repair; without the move, repair
 closes the enable path (P9, -18.4 ps on a merge FIFO path). The move was
 dropped.
+
+Runs P11 to P16: the top's own logic at global routing
+------------------------------------------------------
+
+Runs P11 to P16 placed the top's own logic on run R11b's partition views
+(side 157.14 um) from the power-grid database of the flow, then legalised it
+and ran the global router alone (five congestion rounds, no clock tree and
+no repair, four threads), to compare placements of the top's logic by one
+figure. Run P11 is the flow's own global placement. The others change one
+thing each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from P11
+     - overflow
+     - WNS after placement (ps)
+   * - P11
+     - none: routability-driven, density 0.50
+     - 5,537 (M2 2,895, M3 835, M4 1,719)
+     - -142.5
+   * - P12
+     - density 0.40
+     - 8,705
+     - -224.0
+   * - P16
+     - density 0.62
+     - 7,607
+     - -127.8
+   * - P13
+     - the register block (the control clock's 623 registers and the 3,910
+       cells that serve only them, 587 um2) held in an L of the south and west
+       margins at the southwest corner, 136.5 um a leg
+     - 14,179 (10,000 of it vertical, over partition 0)
+     - not read
+   * - P14
+     - after a first placement, the register block's front (168 registers,
+       872 cells) spread over 59 um of the south margin at the corner, and
+       the checker's tile records with the register block's tile log (1,104
+       registers, 6,088 cells, 859 um2) over the south half of the west
+       vertical channel, both held while the rest was placed again
+     - 157,198
+     - -13,517.6
+   * - P15
+     - two sites of padding on each side of the 8,728 cells of P14's groups
+       and of the merge's store
+     - 5,500
+     - -142.5
+
+In P11 the overflow lies where it lay in run R10: at the west crossing
+(719 overflowed gcells between x = 175 and 200 um at the spine), the east
+crossing and over partition 0's corner. Of the 960 nets that cross the west
+crossing's overflowed gcells, 399 span less than 20 um, 166 from 20 to
+50 um and 392 from 50 to 200 um. Lower density spread the logic along the
+strips and lengthened the nets (P12); higher density piled it at the
+crossings (P16). The register block in the margins (P13) wired its 330
+nets to the spine straight across partition 0, as in runs P7 to P9. P14
+shows why the plan's corner for the register block does not serve: about
+6,000 cells of the tile log in a 12 um wide strip cannot be wired inside
+it, and the overflow rose thirtyfold. The global placer does not take such
+regions itself: with each group in a region it stopped at its first step
+(GPL-0304, also at a tenth of the initial density penalty), so P14 spread
+each group over its boxes in its first placement's order and held it there.
+The placer takes no per-instance padding (P15 placed as P11; legalisation
+alone widened the cells).
+
+No placement of the top's logic tried here beats the flow's own. The top's
+logic is about 4,300 um2 of cells in channels 12 um wide, which the
+requirements fix; the merge's store (2,304 registers) and the tile log and
+records (about 1,300 registers) each need a block of area, and every block
+of the die outside the partitions is a strip.
+
+The global router and M7 over the partitions
+--------------------------------------------
+
+The global router gave M7 no track over a partition (runs P7 to P10, R10)
+although the abstract blocks only M1 to M6. The router's own code was not
+read; what was measured is that the abstract's whole M6 blockage takes M7
+with it. On run R10's tree-stage database, with the partitions swapped to the routing
+copy of their abstract (the whole M6 blockage taken out) under top
+blockages on M6, as the detailed routing stage does, M7's resources rose
+from 723,211 to 5,556,523, and the router used M7 over the partitions. The
+overflow after two congestion rounds was 10,612, of it 7,780 on M6 at the
+partitions' pins, against R10's 1,632 on M6. This was not taken into the
+flow.
