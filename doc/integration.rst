@@ -183,11 +183,11 @@ so the master's enable logic may use 455 ps of the core cycle.
 Because both ends of every AXI4-Lite and irq path act only on control
 edges, the SoC times these paths as two-cycle paths of clk. The block's own
 constraints give them 730 ps of the 1.818 ns control period at the pins.
-axil_aresetn is the exception: a register on clk samples it at the pin, so
-it has the core input budget of rst_n, 455 ps from the mean core clock
-arrival. Against the control clock's 730 ps, setup and hold at that
-register could not both be met (run R12 at global routing: setup -72.9 ps
-after hold repair, hold -8.3 ps).
+axil_aresetn keeps the 730 ps, but counted from the mean core clock
+arrival, since a register on clk samples it at the pin and every budget
+counts from its port registers. Counted from the control clock's mean,
+setup and hold at that register could not both be met (run R12 at global
+routing: setup -72.9 ps after hold repair, hold -8.3 ps).
 
 Resets
 ------
@@ -263,7 +263,11 @@ against an interface's data direction keeps that interface's budget.
      - ctrl_clk
      - 730 ps
      - 3 ns
-   * - rst_n, axil_aresetn, ctrl_phase, scan_en, scan_in, scan_out
+   * - axil_aresetn
+     - core_clk
+     - 730 ps
+     - 3 ns
+   * - rst_n, ctrl_phase, scan_en, scan_in, scan_out
      - core_clk
      - 455 ps
      - 3 ns
