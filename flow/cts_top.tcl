@@ -284,6 +284,12 @@ dict for {source members} $groups {
       set feed [[$pin_buffer findITerm Y] getNet]
       set corners {}
       puts [format "tap %s_%d beside the clock pin at (%.1f, %.1f) um takes the pin's buffer" $source $part $tap_x $tap_y]
+    } elseif {abs($tap_x - $source_x) + abs($tap_y - $spine_y) > 30.0} {
+      # A feed of more than 30 um starts with a buffer of its own beside the column buffer, so that the column's net
+      # carries short stubs. Each feed's first repeater stood a trunk step away, and column 0's net, with about 20
+      # feeds of up to 150 um each, reached 275 ps of slew at global routing (run R12).
+      set start [clock_buffer "clkbuf_feed_${source}_${part}_start" BUFx16f_ASAP7_75t_SL $source_x [expr {$spine_y + 1.0}] $feed]
+      set feed [[$start findITerm Y] getNet]
     }
     foreach corner $corners {
       set at_corner [expr {$corner ne [list $tap_x $tap_y]}]
