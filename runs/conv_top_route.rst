@@ -142,3 +142,121 @@ spine and down the west margin, and its first leg, on column 0's net with
 36 loads, took 173 ps. The detailed router was started with this overflow,
 so that the new structure's routed figures could be read; it stood at
 54,965 violations after its first round and 13,569 after its ninth.
+
+Run R12
+-------
+
+Run R12 is ``make groute-top`` on run R11b's partition views, with the
+taps beside the clock pin fed from the pin's buffer (commit dcf60be's
+flow/cts_top.tcl) and the rest of the flow as in R10. It was stopped after
+the functional and shift hold sessions at SS.
+
+At the tree stage the two taps beside the clock pin arrived at 104.3 and
+59.9 ps and were brought to 566.0 and 547.7 ps by delay buffers; every
+branch then lay between 544.9 and 576.6 ps on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS, global routing
+     - R12
+     - R10
+   * - overflow, first pass
+     - 6,881
+     - 8,856
+   * - setup WNS, TNS (func)
+     - -72.9 ps, -573.8 ps
+     - -81.2 ps, -1,406 ps
+   * - hold, func
+     - -8.3 ps
+     - -166.8 ps
+   * - hold, shift
+     - +10.2 ps
+     - +10.3 ps
+
+The worst setup and hold paths both ended at ctrl_pin_rst_n_reg, the
+register on clk that samples axil_aresetn at the pin. Its input budget was
+counted from the control clock's mean arrival while the register's clock
+is the core clock's, and the window between them closed once its tap
+arrived with the other taps. The budget now counts from the core clock's
+mean (constraints/conv_top.func.sdc). The next setup path, -65.7 ps from
+u_dist.skid_count[1] to u_dist.sched_col[2], runs through cells of the
+distributor's scheduler spread from x = 94 to 301 um along the spine, with
+four wire buffers.
+
+The slew report at global routing lists the first cell of each tap feed
+from column 0 at up to 275 ps: each feed's first repeater stood 150 um from
+the column buffer, and the column's net carried about 20 such feeds. A
+feed over 30 um now starts with a buffer beside its column buffer
+(commit 2729a7c).
+
+Detailed routing of R10 explained half of its violations. Of the 12,443
+after round 10, 6,612 were rect-only faults on M5, three at every
+partition pin that the top reaches (y = 163.06 to 163.10 um and 174.94 to
+174.98 um): the pins were 32 nm wide and the M5 wire is 24 nm, so every
+wire that ends on a pin makes a shape that is not a rectangle. The count
+was the same in R4. Pins are now as wide as their layer's wire (commit
+dcf60be), which changes the partition too.
+
+Runs R13 and R15
+----------------
+
+Runs R13 and R15 repeat R12 to global routing on R11b's views with the
+constraints of commit cd7a5b6, in which axil_aresetn's 730 ps count from the
+core clock's mean arrival, and with the feeds' start buffers of commit
+2729a7c. R13 keeps the taps beside the clock pin on the pin's buffer; R15,
+in a scratch copy of flow/cts_top.tcl, feeds them from column 0 like every
+other tap. Figures are at SS after repair unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R12
+     - R13
+     - R15
+   * - branches after balancing, placement parasitics
+     - 544.5 to 572.8 ps
+     - 547.6 to 573.3 ps
+     - 545.6 to 572.2 ps
+   * - overflow, first pass
+     - 6,881
+     - 7,863
+     - 7,989
+   * - setup WNS, TNS (func)
+     - -72.9 ps, -573.8 ps
+     - -85.4 ps, -541.2 ps
+     - -68.3 ps, -1,005.3 ps
+   * - hold, func
+     - -8.3 ps
+     - -7.0 ps
+     - -80.0 ps
+   * - pins over the slew limit
+     - feeds from column 0 up to 275 ps
+     - 2 (clkbuf_trunk_2/A 190.7 ps, a wire buffer 150.5 ps)
+     - 2 (a placement buffer 207.2 ps, clkbuf_trunk_2/A 154.9 ps)
+   * - hold, func FF; shift SS and FF
+     - not run; +10.2 ps SS shift
+     - +9.3 ps; +9.9 and +10.0 ps
+     - not run; +10.2 ps SS shift
+
+The start buffers took the feeds' slew from 275 ps to within the limit.
+In all three runs the worst setup or hold path ends at ctrl_pin_rst_n_reg,
+which samples axil_aresetn on clk at the pin, and its setup and hold slack
+sum to about -80 to -85 ps whichever clock counts the budget and whichever
+tap the register hangs on. The budget is the AXI4-Lite 730 ps of the
+control period, but the register has one core period, 909 ps: 179 ps
+remain for the clock uncertainties (27 and 8 ps), the register's setup and
+hold times (about 36 and 3 ps) and the derates' spread over the two clock
+paths, about 14% of some 620 ps. The port's reference register, which
+signoff's port budget takes near the mean clock arrival, shares no clock
+path with it for reconvergence pessimism (0.00 in every report). The
+register cannot meet both checks on any tap; sampling axil_aresetn on a
+control edge, as the other AXI4-Lite inputs are, is an RTL change, named
+in signoff/pending. R13's taps are kept in the flow.
+
+The remaining setup paths at global routing run through cells spread along
+the spine: the distributor's scheduler (-68.1 ps in R13), the weight
+broadcast to partitions 3 and 7 (-68.3 ps in R15), the checker's tap
+errors into its tile entries (-46.0 and -42.4 ps) and the merge's read
+pointer into res_tdata (-37.9 ps). Hold at FF in R13 is met (+9.3 ps).

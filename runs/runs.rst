@@ -580,3 +580,43 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 0
      - SIGNOFF PASS, 28 checks; drop 0.933%, no slew pin over, figures recorded in runs/signoff.csv
      - signoff.rst
+   * - P11 to P16
+     - conv_top
+     - global placement, legalisation and global routing alone on R11b's views: the flow's own placement (P11), density 0.40 (P12) and 0.62 (P16), the register block in the southwest margins (P13), regions for the register block's front and the tile log (P14), padding (P15)
+     - -142.5 (P11, placement)
+     - 
+     - 
+     - 5,537 (P11), 8,705 (P12), 14,179 (P13), 157,198 (P14), 5,500 (P15), 7,607 (P16)
+     - 
+     - none beats the flow's own
+     - conv_top_place.rst
+   * - R12
+     - conv_top
+     - make groute-top on R11b's views, taps beside the clock pin on the pin's buffer
+     - -72.9 (global route)
+     - -573.8
+     - -8.3 (func SS), +10.2 (shift SS)
+     - 6,881
+     - 
+     - feeds from column 0 up to 275 ps of slew
+     - conv_top_route.rst
+   * - R13
+     - conv_top
+     - R12 with axil_aresetn counted from the core clock (cd7a5b6) and the feeds' start buffers (2729a7c)
+     - -85.4 (global route)
+     - -541.2
+     - -7.0 (func SS), +9.3 (func FF), +9.9 and +10.0 (shift)
+     - 7,863
+     - 
+     - 2 pins over the slew limit; axil_aresetn's register misses setup plus hold by about 85 ps on any tap
+     - conv_top_route.rst
+   * - R15
+     - conv_top
+     - R13 with the taps beside the clock pin fed from column 0 (scratch copy)
+     - -68.3 (global route)
+     - -1,005.3
+     - -80.0 (func SS)
+     - 7,989
+     - 
+     - not taken into the flow
+     - conv_top_route.rst
