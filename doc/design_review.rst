@@ -195,7 +195,8 @@ Found during design
 -------------------
 
 Three faults were found while the units were written, joined and tested,
-and were fixed the same way.
+and were fixed the same way. A fourth (D4) was found by timing the laid-out
+top and is not fixed.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,20 @@ and were fixed the same way.
        pixel after a replay opens none.
      - test=tap, second case replay_taps
      - pass (B2)
+   * - D4
+     - axil_aresetn has the AXI4-Lite budget, 730 ps of the 1,818 ps
+       control period, but a register on clk samples it at the pin, which
+       leaves one core period of 909 ps. The 179 ps that remain must cover
+       the clock uncertainties (27 and 8 ps), the register's setup and hold
+       times (about 36 and 3 ps) and the derates' spread over both clock
+       paths, about 14% of some 620 ps of insertion, which the port's
+       reference register does not share. Setup and hold slack at that
+       register summed to about -80 to -85 ps on every tap tried.
+     - high
+     - Sample axil_aresetn on a control edge, as every other AXI4-Lite
+       input is; an RTL change in conv_clkrst, not made.
+     - setup and hold at SS on the top's layout
+     - open: R12, R13, R15 at global routing
 
 Clock tree review
 -----------------
