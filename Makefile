@@ -56,7 +56,7 @@ CHECK_STAGE ?= place
 CHECK_DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
 
 .PHONY: all kit synth-part floorplan-part scan-part pdn-part global-part stitch-part place-part picture-part cts-part \
-  groute-part route-part eco-part finish-part gds-part views-part synth-top floorplan-top scan-top pdn-top global-top stitch-top \
+  groute-part route-part eco-part eco-hold-part finish-part gds-part views-part synth-top floorplan-top scan-top pdn-top global-top stitch-top \
   place-top picture-top cts-top groute-top route-top eco-top finish-top gds-top ci-flow check-floorplan
 
 # The top's stages depend on the partition's views and GDS, which the partition's stages leave alone while their
@@ -113,9 +113,14 @@ eco-part: route-part
 	@$(STAGE) $(PART)/eco "flow/eco.tcl $(SESSION) $(PART_SDC) $(PART)/route.odb" "$(PART_ENV) $(ROUTE_THREADS)" \
 	  env $(PART_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl
 
-finish-part: eco-part
-	@$(STAGE) $(PART)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(PART_SDC) $(PART)/eco.odb" "$(PART_ENV)" \
-	  sh -c 'env $(PART_ENV) $(OPENROAD) flow/slew_twins.tcl && env $(PART_ENV) $(OPENROAD) flow/finish.tcl'
+# a second hold round on the ECO's routed database, which routes again only the nets of the cells that it adds
+eco-hold-part: eco-part
+	@$(STAGE) $(PART)/eco_hold "flow/eco_hold.tcl $(SESSION) $(PART_SDC) $(PART)/eco.odb $(PART)/eco.spef" "$(PART_ENV) $(ROUTE_THREADS)" \
+	  env $(PART_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_hold.tcl
+
+finish-part: eco-hold-part
+	@$(STAGE) $(PART)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(PART_SDC) $(PART)/eco_hold.odb" "$(PART_ENV) ECO_DB=eco_hold" \
+	  sh -c 'env $(PART_ENV) ECO_DB=eco_hold $(OPENROAD) flow/slew_twins.tcl && env $(PART_ENV) ECO_DB=eco_hold $(OPENROAD) flow/finish.tcl'
 
 gds-part: finish-part
 	@$(STAGE) $(PART)/gds "flow/stream.py $(PART)/final.def" "$(KIT_LEFS) $(KIT_GDS)" \

@@ -1,6 +1,7 @@
 source flow/load.tcl
 file mkdir $out/reports
-read_db $out/eco.odb
+# the last ECO stage of the level: eco, or eco_hold at the partition
+read_db $out/[expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "eco"}].odb
 read_timing
 set ::clock_tree_built 1
 read_constraints

@@ -1,0 +1,116 @@
+source flow/load.tcl
+file mkdir $out/reports
+read_db $out/eco.odb
+set corners [split $::env(REPAIR_CORNERS) ,]
+read_timing $corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+set reports $out/reports
+
+# A second hold round on the ECO's routed database. The ECO routes every wire again, clock leaves too, so its own
+# repair can leave misses behind: in run R14 a leaf of the scan clock came out 25 ps slower at FF and 14 scan paths
+# missed hold by up to 13.5 ps (sign-off run F10). This round adds hold cells only, and only their nets and the nets of
+# the cells that legalisation moves are routed again, so the clock wires stay as they are.
+# The ECO's extraction is of eco.odb itself (flow/eco.tcl writes both from the same routed database).
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner $out/eco.spef
+  } else {
+    read_spef $out/eco.spef
+  }
+}
+
+proc report_slack {path title} {
+  set channel [open $path a]
+  puts $channel $title
+  close $channel
+  foreach mode {0 1} {
+    set_case_analysis $mode [get_ports scan_en]
+    set channel [open $path a]
+    puts $channel "scan_en $mode:"
+    close $channel
+    report_worst_slack -min >> $path
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+file delete $reports/eco_hold_slack.rpt
+report_slack $reports/eco_hold_slack.rpt "before the hold round"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach setting [split $::env(GROUTE_ADJUST) ,] {
+  set_global_routing_layer_adjustment {*}[split $setting :]
+}
+global_route -start_incremental
+foreach mode {0 1} {
+  set_case_analysis $mode [get_ports scan_en]
+  repair_timing -hold -hold_margin 15
+}
+set_case_analysis 0 [get_ports scan_en]
+
+set changed 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr changed
+  }
+}
+puts "hold round: $changed cells added"
+if {$changed == 0} {
+  report_slack $reports/eco_hold_slack.rpt "after the hold round: nothing to repair"
+  file copy -force $out/eco.odb $out/eco_hold.odb
+  exit
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold round: [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_hold_congestion.rpt
+detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
+write_db $out/eco_hold.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_hold.spef
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner $out/eco_hold.spef
+  } else {
+    read_spef $out/eco_hold.spef
+  }
+}
+report_slack $reports/eco_hold_slack.rpt "after the hold round"
