@@ -101,7 +101,44 @@ dict for {name net} $touched {
 }
 puts "hold round: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_hold_congestion.rpt
-detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
+# The router can stop at pin access on a cell beside a new one whose nets it was not given (DRT-1231, run R16). The
+# signal nets of that cell lose their wires too, and the router starts again, up to five times.
+set routed 0
+for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
+  file delete $reports/eco_hold_droute.log
+  if {![catch {tee -file $reports/eco_hold_droute.log {detailed_route -output_drc $reports/eco_hold_drc.rpt \
+      -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1}} message]} {
+    set routed 1
+    break
+  }
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set channel [open $reports/eco_hold_droute.log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error "DRT-1231 without a pin in the router's output"
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> name term
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 names $pin, which is not in the block"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "hold round: [$net getName] of [$inst getName] routed again after DRT-1231"
+    }
+  }
+}
+if {!$routed} {
+  error "the router stopped at pin access five times"
+}
 write_db $out/eco_hold.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
