@@ -106,8 +106,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 set routed 0
 for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
   file delete $reports/eco_hold_droute.log
-  if {![catch {tee -file $reports/eco_hold_droute.log {detailed_route -output_drc $reports/eco_hold_drc.rpt \
-      -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1}} message]} {
+  if {![catch {tee -file $reports/eco_hold_droute.log [list detailed_route -output_drc $reports/eco_hold_drc.rpt \
+      -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1]} message]} {
     set routed 1
     break
   }
