@@ -94,6 +94,45 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router stopped at pin access (DRT-1231) on cells beside new ones whose nets it was not given (run R18, four
+# times), so the signal nets of every cell within 2 um of an added or moved cell lose their wires as well.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend moved $inst
+  }
+}
+set bin 5000
+set grid [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set reach 2000
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $grid "$bx,$by"]} continue
+      foreach other [dict get $grid "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -102,42 +141,69 @@ dict for {name net} $touched {
 puts "hold round: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_hold_congestion.rpt
 # The router can stop at pin access on a cell beside a new one whose nets it was not given (DRT-1231, run R16). The
-# signal nets of that cell lose their wires too, and the router starts again, up to five times.
-set routed 0
-for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
-  file delete $reports/eco_hold_droute.log
-  if {![catch {tee -file $reports/eco_hold_droute.log [list detailed_route -output_drc $reports/eco_hold_drc.rpt \
-      -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1]} message]} {
-    set routed 1
-    break
-  }
-  if {$message ne "DRT-1231"} {
-    error $message
-  }
-  set channel [open $reports/eco_hold_droute.log]
-  set text [read $channel]
-  close $channel
-  if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    error "DRT-1231 without a pin in the router's output"
-  }
-  regexp {^(.*)/([^/]+)$} $pin -> name term
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 names $pin, which is not in the block"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "hold round: [$net getName] of [$inst getName] routed again after DRT-1231"
+# signal nets of that cell lose their wires too, and the router starts again, up to eight times.
+proc route_once {} {
+  global block reports
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    file delete $reports/eco_hold_droute.log
+    if {![catch {tee -file $reports/eco_hold_droute.log [list detailed_route -output_drc $reports/eco_hold_drc.rpt \
+        -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set channel [open $reports/eco_hold_droute.log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "DRT-1231 without a pin in the router's output"
+    }
+    foreach {match pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> name term
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "hold round: [$net getName] of [$inst getName] routed again after DRT-1231"
+        }
+      }
     }
   }
+  error "the router stopped at pin access eight times"
 }
-if {!$routed} {
-  error "the router stopped at pin access five times"
+
+# The router keeps the wires of nets that it was not given, and left 364 faults against them, 279 of them shorts
+# on M2 between an old net and a new one (run R18). The signal nets named in its faults lose their wires and are
+# routed again, up to three times.
+route_once
+for {set pass 0} {$pass < 3} {incr pass} {
+  set channel [open $reports/eco_hold_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set faulty [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      dict set faulty $name $net
+    }
+  }
+  puts "hold round: [dict size $faulty] nets in the router's faults routed again"
+  if {![dict size $faulty]} {
+    break
+  }
+  dict for {name net} $faulty {
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_once
 }
 write_db $out/eco_hold.odb
 
