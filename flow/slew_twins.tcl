@@ -37,9 +37,39 @@ foreach line $lines {
     }
   }
 }
+# Cells of the data paths that miss setup on the extracted wires in the functional mode are listed for their SLVT
+# twins in the same way: the ECO's second hold round routes again the nets around its hold cells, and left one path
+# 1.76 ps short at SS (sign-off run F11). Clock cells and registers are left as they are.
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 > $out/reports/setup_twins.rpt
+set channel [open $out/reports/setup_twins.rpt]
+set lines [split [read $channel] "\n"]
+close $channel
+set data 0
+foreach line $lines {
+  if {[regexp {data arrival time} $line] || [regexp {^Startpoint} $line]} {
+    set data 0
+  }
+  if {[regexp {(\S+)/\S+ \((\S+)\)$} $line -> name master]} {
+    if {[string match */CLK [lindex $line end-1]]} {
+      set data 1
+      continue
+    }
+    if {!$data || [string match clkbuf* $name] || [regexp {^(ICG|SDF|DFF)} $master]} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+      set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$cell eq ""} {
+        error "setup path cell $name is not a cell"
+      }
+      dict set twins [[sta::sta_to_db_inst $cell] getName] $twin
+    }
+  }
+}
 set channel [open $out/slew_twins.txt w]
 dict for {inst twin} $twins {
   puts $channel [list $inst $twin]
 }
 close $channel
-puts "[dict size $twins] drivers of pins over the slew limit to be swapped to SLVT"
+puts "[dict size $twins] cells to be swapped to SLVT, drivers of slew violators and cells of setup misses"
