@@ -620,3 +620,33 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 
      - not taken into the flow
      - conv_top_route.rst
+   * - R14, F10
+     - conv_part
+     - make signoff in a clean checkout of 2729a7c from an empty build folder (pins as wide as their wire); stopped after F10's first results
+     - 
+     - 
+     - -13.5 after the ECO (func, FF)
+     - 
+     - 
+     - F10: slack fails, hold -13.5 ps FF and -0.4 ps TT in both modes (14 endpoints); 22 checks passed before the stop
+     - signoff.rst
+   * - R16 to R19, F11
+     - conv_part
+     - second hold round after the ECO (commits 6048726 to 2cd87ea), in R14's build folder
+     - 
+     - 
+     - +12.47 (func), +14.93 (shift), after the round (R19)
+     - 
+     - 0 router faults after round 5 (R19)
+     - R16 to R18 stopped or left 364 router faults; F11: hold met everywhere, setup -1.76 ps at SS on one path, 20 checks passed before the stop
+     - signoff.rst
+   * - R20, F12
+     - conv_part
+     - make signoff in a clean checkout of 04b97b0, R14's build folder, from the finishing stage on (19 cells to SLVT twins)
+     - +11.0 SS
+     - 0
+     - +29.8 SS, +22.2 TT, +12.5 FF, both modes
+     - 
+     - 
+     - F12 unfinished at this record: slack and 15 other checks passed; drc, ir, routing, clocks, mutants not yet reported; the top's stages of R20 were in placement
+     - signoff.rst

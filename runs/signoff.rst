@@ -522,3 +522,88 @@ run.
 
 Run S4 shifted every chain of the routed partition's netlist
 (tests/scan): 12 of 12 chains pass.
+
+Runs R14 and F10, and the second hold round (R16 to R19)
+--------------------------------------------------------
+
+Run R14 is ``make signoff`` in a clean checkout of commit 2729a7c with an
+empty build folder, the first layout of the partition with pins as wide
+as the layer's wire. Global routing read the same slack as R11 (setup
++0.08 ps, hold +10.00 ps). The ECO's own report after its second routing
+read hold -13.50 ps with scan_en low and +4.95 ps with it high (R11:
++0.02 ps). Sign-off run F10 on it failed slack:
+
+.. code-block:: text
+
+   FAIL  slack        32 of 36 items passed, 783 s
+        fail hold/func/TT: -0.000377 ns (at least 0), u_check.pending[11][11]_reg/QN to u_check.pending[25][26]_reg/SI; 1 of 30661 endpoints miss
+        fail hold/func/FF: -0.013495 ns (at least 0), u_check.pending[11][11]_reg/QN to u_check.pending[25][26]_reg/SI; 14 of 30661 endpoints miss, by 0.06307 ns in all
+
+and the same in the shift mode. The path is a flop's output straight into
+the next flop's scan input; the capturing flop's clock leaf
+(clkbuf_leaf_25_clk_root) took 58.6 ps at FF. The ECO routes every wire
+again, clock leaves too, after its hold repair, so its 15 ps of margin
+does not survive on every path. F10 had passed lock, design, size,
+structure, crossings, placement, lvs, bench, rtl, grid, equiv, coverage,
+electrical, parasitics, corners, exceptions, constrained, clocks, sdc,
+power, routing and macros when it was stopped to fix this.
+
+A second hold round (flow/eco_hold.tcl) now follows the ECO on its routed
+database: it adds hold cells in both modes at SS and FF and routes again
+only the nets that they touch, so the clock wires stay. Its runs, each in a
+clean checkout of its commit and in R14's build folder, whose stages up to
+the ECO were found up to date by their content:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - outcome
+   * - R16
+     - 6048726
+     - 966 hold buffers for 982 endpoints within the 15 ps margin, 2,034
+       nets routed again; the router stopped at pin access (DRT-1231) on
+       u_check.pending[19][29]_reg/D, a cell it was not given
+   * - R17
+     - 89eca5b
+     - stopped at once: the router's settings were not substituted
+   * - R18
+     - 4b55bb1
+     - four pin-access stops handled by routing that cell's nets again;
+       then 364 faults left, 279 of them M2 shorts between kept wires and
+       new ones, unchanged over the last 16 rounds; hold after the round
+       +12.95 ps (scan_en low) and +15.02 ps (high)
+   * - R19
+     - 2cd87ea
+     - nets of cells within 2 um of new cells routed again as well (47,854
+       nets, the clock nets kept), and the nets named in the router's
+       faults routed again, up to three times: no pin-access stop, router
+       faults 18,259 after round 1, then 1,369, 664, 24 and 0; hold after
+       the round +12.47 ps (scan_en low) and +14.93 ps (high) at SS and FF
+
+Sign-off run F11 (on R19) read hold met at every corner in both modes,
+and one setup path 1.76 ps short at SS:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 455 s
+        fail setup/func/SS: -0.001759 ns (at least 0), u_check.weight_odd[0][3]_reg/QN to u_check.product_odd[18]_reg/D; 1 of 30661 endpoints miss, by 0.001759 ns in all
+
+It had passed lock, design, size, structure, placement, crossings, equiv,
+grid, lvs, bench, parasitics, electrical, corners, coverage, rtl,
+exceptions, constrained, clocks, sdc and power when it was stopped. The
+finishing stage now also gives the combinational cells of any data path
+that misses setup on the extracted wires their SLVT twins, with the same
+footprint and no wire moved (commit 04b97b0); on R19's database that lists
+18 cells of this path besides one slew driver (a scratch run of the stage). Run R20 is
+``make signoff`` in a clean checkout of that commit, in the same build
+folder, from the finishing stage on.
+
+Sign-off run F12 on R20 passed slack at every corner in both modes
+(worst setup +11.0 ps at SS in the functional mode; hold +29.8 ps SS,
++22.2 ps TT, +12.5 ps FF), and lock, design, size, structure, bench,
+placement, crossings, equiv, lvs, coverage, grid, power, rtl, parasitics,
+electrical and corners, within the first 1,093 s. Its other checks had not
+reported when this record was written, and R20's top stages, which run
+alongside, were in placement.

@@ -12,17 +12,28 @@ checker.
 
 ![conv_top after detailed routing: eight partitions, top logic in the spine and channels](runs/conv_top_route.png)
 
-The partition `conv_part` is signed off: run F9 gives SIGNOFF PASS on
-run R11b's layout with 28 checks passed, among them setup and hold at
-every corner in both modes, the clock checks, static drop (0.933%),
-equivalence with the RTL, DRC, LVS and routing with no marker. Its
-margins are thin (hold at FF +0.015 ps, setup at SS +5.8 ps). The design as
-a whole is not signed off. The top has been rebuilt on run R9's partition
-views with the redesigned trunk, H-tree and taps (run R10), and was in
-detailed routing when this was written; until its sign-off run completes,
-the top's routed figures below are those of run F3 (flow of commit
-4a016ee). Every miss is listed in `signoff/pending` and below. The RTL is
-frozen at the commit named under RTL freeze.
+The partition `conv_part` was signed off in run F9 (SIGNOFF PASS on run
+R11b's layout, 28 checks passed, among them setup and hold at every corner
+in both modes, the clock checks, static drop 0.933%, equivalence with the
+RTL, DRC, LVS and routing with no marker). Its pins are now as wide as
+their layer's wire (commit dcf60be), which the top needs, and the layout
+has been rebuilt for that (runs R14 to R20, from an empty build folder, with a
+second hold round after the ECO and SLVT twins on setup paths in the
+finishing stage). Sign-off run F12 on R20 (commit 04b97b0) was still
+running at this writing: slack passed (setup +11.0 ps SS, hold +29.8 ps SS,
++22.2 ps TT, +12.5 ps FF, both modes), with lock, design, size, structure,
+bench, placement, crossings, equiv, lvs, coverage, grid, power, rtl,
+parasitics, electrical and corners; its other checks, among them drc, ir,
+routing, clocks and mutants, had not reported, so the partition at this
+commit is not yet signed off.
+The design as a whole is not signed off. The top has been rebuilt on
+R11b's views to global routing (runs R12, R13, R15) with the taps beside
+the clock pin, the feeds' start buffers and axil_aresetn's budget counted
+from the core clock; its routed figures below are still those of run F3
+(flow of commit 4a016ee). Design review D4 records a fault that the
+layout cannot fix: axil_aresetn has 730 ps of the control period but is
+sampled on clk at the pin. Every miss is listed in `signoff/pending` and
+below. The RTL is frozen at the commit named under RTL freeze.
 
 ## Targets
 
@@ -35,9 +46,9 @@ SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +5.8 ps, TT +225.3 ps, FF +272.3 ps; shift met | F9 |
 | hold, conv_part | met at every corner | SS +10.6 ps, TT +5.2 ps, FF +0.015 ps | F9 |
-| setup and hold, conv_top | met at SS and FF | setup -118 ps SS (107 endpoints), +22 TT, +95 FF; hold -128 ps SS, -252 TT, -400 FF (1,527 endpoints), shift -89 SS | F3 |
+| setup and hold, conv_top | met at SS and FF | setup -118 ps SS (107 endpoints), +22 TT, +95 FF; hold -128 ps SS, -252 TT, -400 FF (1,527 endpoints), shift -89 SS; at global routing on R11b's views: setup -85.4 ps SS, hold -7.0 ps SS (both at axil_aresetn's register, D4), +9.3 ps FF, shift met | F3, R13 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
-| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 8,841 router violations (6,612 rect-only M5, 988 shorts), 4,239 DRC markers, 96 LVS shorts | F3 |
+| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 8,841 router violations (6,612 rect-only M5, 988 shorts), 4,239 DRC markers, 96 LVS shorts; the rect-only faults are three at each partition pin, 32 nm wide against the 24 nm wire (R10), pins now 24 nm; global-route overflow 7,863 at the channel crossings | F3, R10, R13 |
 | other checks, conv_top | pass | gatesim, equiv, crossings, placement, macros, grid, power, IR drop (1.43%), corners, parasitics, sdc pass; structure passes with the register port's allowances (F3s) | F3 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
@@ -115,7 +126,9 @@ numpy, pytest and docutils.
   stage that made it and the commit. `make signoff` runs it last.
 - The partition's layout passes through an ECO stage after detailed
   routing (flow/eco.tcl): hold and slew repair on the extracted wires at
-  SS and FF, then routing again. The top's ECO (flow/eco_top.tcl) routes
+  SS and FF, then routing again, and a second hold round
+  (flow/eco_hold.tcl) that adds hold cells on that routed database and
+  routes again only their nets. The top's ECO (flow/eco_top.tcl) routes
   again only the nets of the cells that it adds, resizes or moves. The
   finishing stage swaps the drivers of any pin still over the slew limit
   to their SLVT twins, which changes no wire (flow/slew_twins.tcl).
