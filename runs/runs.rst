@@ -648,5 +648,5 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - +29.8 SS, +22.2 TT, +12.5 FF, both modes
      - 
      - 
-     - F12 unfinished at this record: slack and 15 other checks passed; drc, ir, routing, clocks, mutants not yet reported; the top's stages of R20 were in placement
+     - F12 unfinished at this record: slack and 22 other checks passed, ir, routing and clocks among them; drc, mutants, gatesim not yet reported; the top's stages of R20 were in placement
      - signoff.rst

@@ -604,6 +604,7 @@ Sign-off run F12 on R20 passed slack at every corner in both modes
 (worst setup +11.0 ps at SS in the functional mode; hold +29.8 ps SS,
 +22.2 ps TT, +12.5 ps FF), and lock, design, size, structure, bench,
 placement, crossings, equiv, lvs, coverage, grid, power, rtl, parasitics,
-electrical and corners, within the first 1,093 s. Its other checks had not
-reported when this record was written, and R20's top stages, which run
-alongside, were in placement.
+electrical and corners within the first 1,093 s, then ir, macros,
+exceptions, clocks, constrained, sdc and routing by 1,692 s. Drc, mutants,
+gatesim and the record had not reported when this record was written, and
+R20's top stages, which run alongside, were in placement.

@@ -23,9 +23,9 @@ finishing stage). Sign-off run F12 on R20 (commit 04b97b0) was still
 running at this writing: slack passed (setup +11.0 ps SS, hold +29.8 ps SS,
 +22.2 ps TT, +12.5 ps FF, both modes), with lock, design, size, structure,
 bench, placement, crossings, equiv, lvs, coverage, grid, power, rtl,
-parasitics, electrical and corners; its other checks, among them drc, ir,
-routing, clocks and mutants, had not reported, so the partition at this
-commit is not yet signed off.
+parasitics, electrical, corners, ir, macros, exceptions, clocks,
+constrained, sdc and routing; drc, mutants, gatesim and the record had not
+reported, so the partition at this commit is not yet signed off.
 The design as a whole is not signed off. The top has been rebuilt on
 R11b's views to global routing (runs R12, R13, R15) with the taps beside
 the clock pin, the feeds' start buffers and axil_aresetn's budget counted
