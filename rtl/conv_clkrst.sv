@@ -24,10 +24,15 @@ module conv_clkrst (
   logic ready;
 
   // pin registers
+  // axil_aresetn has the AXI4-Lite budget, so it is taken on control edges
+  // like the other inputs of the register port.
   always_ff @(posedge clk) begin
     core_pin_n <= rst_n;
-    ctrl_pin_n <= axil_aresetn;
     ctrl_pin_last_n <= ctrl_pin_n;
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    ctrl_pin_n <= axil_aresetn;
   end
 
   // core reset tree
@@ -37,19 +42,22 @@ module conv_clkrst (
   end
 
   // divider and phase copies
-  // the load is the else branch, so an unknown reset history also loads the
-  // flops and a four-state simulation leaves reset with a known phase
+  // The load is the else branch, so an unknown reset history also loads the
+  // flops and a four-state simulation leaves reset with a known phase. The
+  // load flag is set there too: the control pin register stays unknown until
+  // the control clock ticks, and the forced run after a load lets it tick.
   // A load right after a load is skipped, so resets that start in two
   // consecutive cycles still stretch one control cycle by one core cycle only.
   assign divider_run = ((core_pin_n | ~core_tree_n) & (ctrl_pin_n | ~ctrl_pin_last_n)) | divider_loaded;
 
   always_ff @(posedge clk) begin
-    divider_loaded <= ~divider_run;
     if (divider_run) begin
+      divider_loaded <= 1'b0;
       divider <= ~divider;
       phase <= ~phase;
       ctrl_phase <= ~ctrl_phase;
     end else begin
+      divider_loaded <= 1'b1;
       divider <= 1'b0;
       phase <= 1'b0;
       ctrl_phase <= 1'b0;

@@ -35,8 +35,9 @@ module conv_tb;
   localparam logic [31:0] MASK_ERR_LOG1 = 32'h8000_0013;
   localparam logic [31:0] MASK_RECOMPUTE = 32'h8007_03ff;
 
-  // The reset pin is registered and every port is a register, so a
-  // transfer may still complete on the first two edges that see a reset.
+  // Reset edges count from the edge that takes the pin into its register, a
+  // core edge for rst_n and a control edge for axil_aresetn. Every port is a
+  // register, so a transfer may still complete on the first two of them.
   localparam int RESET_ENTRY_EDGES = 2;
   localparam int RESET_EXIT_CYCLES = 8;
   localparam int RESET_CYCLES = 16;
@@ -470,7 +471,10 @@ module conv_tb;
     logic [41:0] axil_outputs;
 
     core_low = rst_n ? 0 : core_low + 1;
-    ctrl_low = axil_aresetn ? 0 : ctrl_low + 1;
+    if (axil_aresetn)
+      ctrl_low = 0;
+    else if (ctrl_low > 0 || ctrl_phase)
+      ctrl_low = ctrl_low + 1;
 
     if (reset_checks && (core_low > RESET_ENTRY_EDGES || ctrl_low > RESET_ENTRY_EDGES) && (feat_tready || wgt_tready))
       fail($sformatf("feat_tready %b wgt_tready %b during a reset", feat_tready, wgt_tready));
