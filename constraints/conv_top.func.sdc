@@ -53,17 +53,14 @@ set_input_delay {*}$core -max 410 [get_ports res_tready]
 set_input_delay {*}$core -min 0 [get_ports res_tready]
 
 # AXI4-Lite and interrupt on the control clock
-set register_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready}]
+# axil_aresetn is one of the register inputs. Its pin register is on ctrl_clk, so it has the whole control period,
+# where a register on clk left one core period for the same budget (design review D4).
+set register_inputs [get_ports {axil_aresetn axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready}]
 set register_outputs [get_ports -filter "direction == output" {axil_* irq}]
 set_input_delay {*}$control -max 730 $register_inputs
 set_input_delay {*}$control -min 0 $register_inputs
 set_output_delay {*}$control -max 730 $register_outputs
 set_output_delay {*}$control -min 0 $register_outputs
-# axil_aresetn has the AXI4-Lite budget, counted from the mean clock arrival at its port register, which is on clk
-# (Interface, section Resets), as every port budget counts from its port registers. Counted from the control clock's
-# mean, the register's window closed: setup -72.9 ps after hold repair and hold -8.3 ps (run R12, global route).
-set_input_delay {*}$core -max 730 [get_ports axil_aresetn]
-set_input_delay {*}$core -min 0 [get_ports axil_aresetn]
 
 # reset, phase and scan
 set other_inputs [get_ports {rst_n scan_en scan_in[*]}]
