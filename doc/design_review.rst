@@ -195,8 +195,8 @@ Found during design
 -------------------
 
 Three faults were found while the units were written, joined and tested,
-and were fixed the same way. A fourth (D4) was found by timing the laid-out
-top and is not fixed.
+and were fixed the same way. A fourth (D4) was found by timing the top at
+global routing and was fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +246,16 @@ top and is not fixed.
        reference register does not share. Setup and hold slack at that
        register summed to about -80 to -85 ps on every tap tried.
      - high
-     - Sample axil_aresetn on a control edge, as every other AXI4-Lite
-       input is; an RTL change in conv_clkrst, not made.
-     - setup and hold at SS on the top's layout
-     - open: R12, R13, R15 at global routing
+     - The pin register of axil_aresetn is on ctrl_clk, so the pin is
+       sampled on control edges as every other AXI4-Lite input is, and
+       its budget counts from the control clock. The divider's load flag
+       is set in the load branch, so a four-state run still leaves reset
+       with a known phase.
+     - test=resets, with the control reset's entry checks counted from
+       the control edge that samples it; the four-state run after reset;
+       setup and hold at SS on the top's layout
+     - bench 15 of 15 and four-state run 20 of 20 pass; layout timing
+       not yet run
 
 Clock tree review
 -----------------

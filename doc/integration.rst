@@ -183,20 +183,18 @@ so the master's enable logic may use 455 ps of the core cycle.
 Because both ends of every AXI4-Lite and irq path act only on control
 edges, the SoC times these paths as two-cycle paths of clk. The block's own
 constraints give them 730 ps of the 1.818 ns control period at the pins.
-axil_aresetn keeps the 730 ps, but counted from the mean core clock
-arrival, since a register on clk samples it at the pin and every budget
-counts from its port registers. Counted from the control clock's mean,
-setup and hold at that register could not both be met (run R12 at global
-routing: setup -72.9 ps after hold repair, hold -8.3 ps).
+axil_aresetn is one of these paths. It is driven on control edges like the
+other AXI4-Lite inputs and sampled by a pin register on ctrl_clk.
 
 Resets
 ------
 
 rst_n resets the core domain and axil_aresetn the control domain. Both are
-synchronous and active low, and both are sampled on clk, so clk must run
-while either is low. Each must be held low for at least 16 core cycles,
-which covers the 9 core cycles that the core reset needs to reach every
-flop and the 10 of the control reset (Specification, section Resets). The
+synchronous and active low. rst_n is sampled on core edges and axil_aresetn
+on control edges, which the block makes from clk, so clk must run while
+either is low. Each must be held low for at least 16 core cycles, which
+covers the 9 core cycles that the core reset needs to reach every flop and
+the 11 of the control reset (Specification, section Resets). The
 two may be asserted alone or together and released in either order. At
 power-up both are held low together with clk running.
 
@@ -259,12 +257,8 @@ against an interface's data direction keeps that interface's budget.
      - core_clk
      - 410 ps
      - 3 ns
-   * - axil\_* other than axil_aresetn, and irq
+   * - axil\_*, axil_aresetn included, and irq
      - ctrl_clk
-     - 730 ps
-     - 3 ns
-   * - axil_aresetn
-     - core_clk
      - 730 ps
      - 3 ns
    * - rst_n, ctrl_phase, scan_en, scan_in, scan_out
@@ -273,8 +267,6 @@ against an interface's data direction keeps that interface's budget.
      - 3 ns
 
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF.
-axil_aresetn is sampled by a core flop at the pin but falls under the
-AXI4-Lite budget, which leaves it about 150 ps inside the block.
 
 In func mode the paths from scan_in and to scan_out have two cycles of clk.
 scan_in then reaches only scan inputs that no flop selects, and scan_out

@@ -25,7 +25,8 @@ Clocks and resets
      - core-domain reset, synchronous, active low
    * - axil_aresetn
      - in
-     - control-domain reset, synchronous, active low
+     - control-domain reset, synchronous, active low, sampled on control
+       edges
    * - ctrl_phase
      - out
      - registered, high in each core cycle that ends on a control clock edge
@@ -36,14 +37,17 @@ is high. The AXI4-Lite master and the interrupt receiver must sample and
 drive only on control edges. Between two control edges there are two core
 cycles, or three once when either reset starts.
 
-Both resets are sampled on core edges. Each must be held low for at least
-16 core cycles. From the second core cycle after either reset falls
-until up to 8 core cycles after it rises, feat_tready and wgt_tready are
-low. From the first control edge that comes at least two core cycles
-after axil_aresetn falls, until the first control edge after its reset
-has left the register block, axil_awready, axil_wready and axil_arready
-are low and axil_bvalid and axil_rvalid are low. A transfer in the
-first cycles of a reset, before these readies fall, is lost.
+rst_n is sampled on every core edge. axil_aresetn is sampled only on
+control edges, like the other AXI4-Lite inputs, and must be driven on
+control edges with the same timing. Each reset must be held low for at
+least 16 core cycles. The edge that samples a reset low is its first reset
+edge (a core edge for rst_n, a control edge for axil_aresetn). From the
+second core cycle after that edge until up to 8 core cycles after the reset
+rises, feat_tready and wgt_tready are low. From the control edge after the
+first reset edge of axil_aresetn, until the first control edge after its
+reset has left the register block, axil_awready, axil_wready and
+axil_arready are low and axil_bvalid and axil_rvalid are low. A transfer in
+the first cycles of a reset, before these readies fall, is lost.
 
 A core reset alone (rst_n) clears every core-domain state: the frame in
 flight is dropped, no further result beat of it leaves, and the unit is

@@ -640,14 +640,19 @@ Resets
 ------
 
 Both resets are synchronous and active low, registered at the pin and
-spread through a register tree of two stages in their own domain. The
-core reset reaches the partitions through their rst_n port, which each
-partition registers again. Every valid bit, counter, pointer and state
-register takes a reset. Data flops do not. The divider's toggle flop is
-loaded with 0 in the first cycle of either registered reset. If it would
-have risen in that cycle, the control cycle in progress lasts three core
-cycles instead of two. A control edge can be delayed but never brought
-forward, so every control path still has at least two core cycles.
+spread through a register tree of two stages in their own domain. The pin
+register of rst_n is on core_clk and that of axil_aresetn on ctrl_clk, so
+the control reset is sampled on control edges and has the whole control
+period of the AXI4-Lite inputs. The core reset reaches the partitions
+through their rst_n port, which each partition registers again. Every
+valid bit, counter, pointer and state register takes a reset. Data flops
+do not. The divider's toggle flop is loaded with 0 in the first cycle of
+either registered reset. If it would have risen in that cycle, the control
+cycle in progress lasts three core cycles instead of two. The control
+reset's pin register falls on a control edge, so its load always
+stretches the control cycle that follows, unless a core reset loaded the
+divider in the cycle before. A control edge can be delayed but never
+brought forward, so every control path still has at least two core cycles.
 
 A core reset alone clears the core domain and the partitions, drops the
 frame in flight and any log entry not yet taken by conv_regs, and leaves the
@@ -669,9 +674,9 @@ whole unit idle.
    * - step
      - rst_n
      - axil_aresetn
-   * - pin register
+   * - pin register (for the control reset, the next control edge)
      - 1
-     - 1
+     - 2
    * - first tree stage (for the control reset, the first control edge
        after the divider's load)
      - 1
@@ -692,11 +697,11 @@ whole unit idle.
      - 2
    * - needed (core cycles)
      - 9
-     - 10
+     - 11
 
-Each reset must be held low for at least 16 core cycles. This covers both
-with three control cycles in hand, and one figure lets the SoC drive both
-resets from the same sequence. The partitions leave reset two cycles after
+Each reset must be held low for at least 16 core cycles. This covers both,
+the control reset with five core cycles in hand, and one figure lets the
+SoC drive both resets from the same sequence. The partitions leave reset two cycles after
 the top, while a command takes three cycles to reach them, so no command
 finds a partition still in reset.
 

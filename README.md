@@ -30,10 +30,12 @@ The design as a whole is not signed off. The top has been rebuilt on
 R11b's views to global routing (runs R12, R13, R15) with the taps beside
 the clock pin, the feeds' start buffers and axil_aresetn's budget counted
 from the core clock; its routed figures below are still those of run F3
-(flow of commit 4a016ee). Design review D4 records a fault that the
-layout cannot fix: axil_aresetn has 730 ps of the control period but is
-sampled on clk at the pin. Every miss is listed in `signoff/pending` and
-below. The RTL is frozen at the commit named under RTL freeze.
+(flow of commit 4a016ee). Those runs found a fault that the layout could
+not fix (design review D4): axil_aresetn had 730 ps of the control period
+but was sampled on clk at the pin. The RTL now samples it on control edges,
+and no top layout has been built from that RTL yet. Every miss is listed in
+`signoff/pending` and below. The RTL is frozen at the commit named under
+RTL freeze.
 
 ## Targets
 
@@ -74,9 +76,12 @@ SRAM views, so it is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit b250974 (the last change to rtl/). The first full pass called
-for one RTL change, the tap slot rule of design review D3, which a failing
-bench case found; the closure runs since have called for none. The die
+The RTL is frozen at commit b981c92 (the last change to rtl/). The first
+full pass called for one RTL change, the tap slot rule of design review D3,
+which a failing bench case found. The top's timing at global routing (runs
+R12, R13 and R15) called for a second, design review D4. axil_aresetn's pin
+register moved from clk to ctrl_clk, so the pin is sampled on control edges
+and has the whole control period, as the other AXI4-Lite inputs do. The die
 outline is 676.56 x 338.28 um, die_area_um2 228,866, with partitions of
 157.14 um square at (6.48 + k x 168.912, 5.94) for k = 0 to 3 and
 (6.48 + (k - 4) x 168.912, 174.96), mirrored about x, for k = 4 to 7.
