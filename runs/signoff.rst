@@ -606,5 +606,78 @@ Sign-off run F12 on R20 passed slack at every corner in both modes
 placement, crossings, equiv, lvs, coverage, grid, power, rtl, parasitics,
 electrical and corners within the first 1,093 s, then ir, macros,
 exceptions, clocks, constrained, sdc and routing by 1,692 s. Drc, mutants,
-gatesim and the record had not reported when this record was written, and
-R20's top stages, which run alongside, were in placement.
+gatesim and the record had not reported when the run was ended by a stop
+of the machine, and R20's top stages, which ran alongside, were in
+placement.
+
+Sign-off runs F13 and F14: the partition signed off again
+---------------------------------------------------------
+
+Run R21 is ``make signoff`` in a clean checkout of commit 9e26091, in R20's
+build folder. Every partition stage was up to date, since no input of the
+partition had changed since 04b97b0. Its sign-off run F13 passed all 30
+checks that apply, drc, mutants and gatesim among them, and failed only the
+record, on a pending row that no failure stood under any more:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2098 s
+   PASS  drc          3 of 3 items passed, 2174 s
+   PASS  mutants      2 of 2 items passed, 2342 s
+   FAIL  record       16 of 17 items passed, 0 s
+        fail pending/*: nothing fails under the pending row conv_part:record: remove the row
+   SIGNOFF FAIL conv_part (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the row removed (commit f3412e9), F14 ran the partition's sign-off
+alone with ``--record`` in a clean checkout of that commit, on the same
+build folder:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1228 s
+   PASS  ir           2 of 2 items passed, 1829 s
+   PASS  gatesim      24 of 24 items passed, 1945 s
+   PASS  routing      6 of 6 items passed, 1981 s
+   PASS  drc          3 of 3 items passed, 2150 s
+   PASS  mutants      2 of 2 items passed, 2289 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS conv_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F9 (R11b, 32 nm pins)
+     - F14 (R20, 24 nm pins)
+   * - setup, func SS
+     - +5.8 ps
+     - +11.0 ps
+   * - hold, SS / TT / FF
+     - +10.6 / +5.2 / +0.015 ps
+     - +29.8 / +22.2 / +12.5 ps
+   * - clock arrival (mean, SS) and skew
+     - 206.0 ps, 60.2 ps
+     - 206.6 ps, 71.6 ps
+   * - port skew
+     - 23.8 ps
+     - 24.2 ps
+   * - clock slew
+     - 44.5 ps
+     - 44.8 ps
+   * - static drop
+     - 0.933%
+     - 0.933%
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - mutants (all, control)
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+   * - cell area
+     - 11,669.5 um2
+     - 11,743 um2
+
+The skew that sign-off reads, 71.6 ps, passes its clocks check but lies
+above the 60 ps share that the specification gives the partition. Its
+cause was not read; the layout differs from R11b in its pins, the ECO's
+second routing and the second hold round.

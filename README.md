@@ -12,20 +12,16 @@ checker.
 
 ![conv_top after detailed routing: eight partitions, top logic in the spine and channels](runs/conv_top_route.png)
 
-The partition `conv_part` was signed off in run F9 (SIGNOFF PASS on run
-R11b's layout, 28 checks passed, among them setup and hold at every corner
-in both modes, the clock checks, static drop 0.933%, equivalence with the
-RTL, DRC, LVS and routing with no marker). Its pins are now as wide as
-their layer's wire (commit dcf60be), which the top needs, and the layout
-has been rebuilt for that (runs R14 to R20, from an empty build folder, with a
-second hold round after the ECO and SLVT twins on setup paths in the
-finishing stage). Sign-off run F12 on R20 (commit 04b97b0) was still
-running at this writing: slack passed (setup +11.0 ps SS, hold +29.8 ps SS,
-+22.2 ps TT, +12.5 ps FF, both modes), with lock, design, size, structure,
-bench, placement, crossings, equiv, lvs, coverage, grid, power, rtl,
-parasitics, electrical, corners, ir, macros, exceptions, clocks,
-constrained, sdc and routing; drc, mutants, gatesim and the record had not
-reported, so the partition at this commit is not yet signed off.
+The partition `conv_part` is signed off: SIGNOFF PASS in run F14 on run
+R20's layout (commit f3412e9; 28 checks passed, among them setup and hold
+at every corner in both modes, the clock checks, static drop 0.933%,
+equivalence with the RTL, the gate-level bench, mutants, DRC, LVS and
+routing with no marker). Its pins are as wide as their layer's wire
+(commit dcf60be), which the top needs; R14 to R20 rebuilt it for that from
+an empty build folder, with a second hold round after the ECO and SLVT
+twins on setup paths in the finishing stage. The earlier pass, F9, was on
+run R11b's layout with 32 nm pins.
+
 The design as a whole is not signed off. The top has been rebuilt on
 R11b's views to global routing (runs R12, R13, R15) with the taps beside
 the clock pin, the feeds' start buffers and axil_aresetn's budget counted
@@ -46,8 +42,8 @@ SRAM views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, conv_part | met at SS and FF, func and shift | func SS +5.8 ps, TT +225.3 ps, FF +272.3 ps; shift met | F9 |
-| hold, conv_part | met at every corner | SS +10.6 ps, TT +5.2 ps, FF +0.015 ps | F9 |
+| setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F14 |
+| hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F14 |
 | setup and hold, conv_top | met at SS and FF | setup -118 ps SS (107 endpoints), +22 TT, +95 FF; hold -128 ps SS, -252 TT, -400 FF (1,527 endpoints), shift -89 SS; at global routing on R11b's views: setup -85.4 ps SS, hold -7.0 ps SS (both at axil_aresetn's register, D4), +9.3 ps FF, shift met | F3, R13 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
 | DRC, routing and LVS, conv_top | none beyond a stock block; no short | 8,841 router violations (6,612 rect-only M5, 988 shorts), 4,239 DRC markers, 96 LVS shorts; the rect-only faults are three at each partition pin, 32 nm wide against the 24 nm wire (R10), pins now 24 nm; global-route overflow 7,863 at the channel crossings | F3, R10, R13 |
@@ -56,16 +52,16 @@ SRAM views, so it is an estimate.
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
 | bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines and branches 100% at both levels | F2, C3 |
 | mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | M4 |
-| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F9 |
-| gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist | F9 |
-| netlist against RTL, conv_part | equal | equal: 53 of 53 outputs, 663 of 663 memory inputs, every register (14,166 of 14,533 proved, the rest over 64 random runs of 20,000 cycles with no difference) | F9 |
-| LVS, structure, grid, placement, macros, power, corners, parasitics, crossings, sdc, conv_part | pass | pass, SIGNOFF PASS | F9 |
-| DRC and routing, conv_part | none beyond a stock block | 0 router violations, 0 DRC markers | F9 |
-| static IR drop, conv_part | 1% | 0.933% (F7: 5.51% on the rail under the pin edge, whose row is now dropped) | F9 |
-| slew and capacitance, conv_part | within the limits | 0 pins over, worst 148.1 ps (F8: 2 pins, swapped to SLVT in the finishing stage) | F9 |
-| clock slew, conv_part | 60 ps at TT | 44.5 ps | F9 |
-| clock insertion | 600 ps (700 through the divider) | 997.5 ps core clock, 834.2 ps control clock, flat at SS on the F3 layout; partition alone now 206.0 ps mean from its pin at SS (F9, was 324.2 in F4); redesigned top about 375 ps to the partition pins on placement parasitics (T11) | K3, F9, T11 |
-| clock skew | 100 ps across the hierarchy | 514.4 ps core clock, 133.8 ps control clock, flat at SS on the F3 layout; partition alone 60.2 ps against its 60 ps share in the specification (F7: 77.7), port registers 23.8 ps from the mean (F9); top port registers 62.6 ps (limit 45.5, F3) | K3, F3, F9 |
+| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F14 |
+| gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist | F14 |
+| netlist against RTL, conv_part | equal | equal: 53 of 53 outputs, 663 of 663 memory inputs, 14,533 of 14,533 registers' next states, clocks and resets proved | F14 |
+| LVS, structure, grid, placement, macros, power, corners, parasitics, crossings, sdc, conv_part | pass | pass, SIGNOFF PASS | F14 |
+| DRC and routing, conv_part | none beyond a stock block | 0 router violations, 0 DRC markers | F14 |
+| static IR drop, conv_part | 1% | 0.933% (F7: 5.51% on the rail under the pin edge, whose row is now dropped) | F14 |
+| slew and capacitance, conv_part | within the limits | 0 pins over, worst 148.5 ps at SS (F8: 2 pins, swapped to SLVT in the finishing stage) | F14 |
+| clock slew, conv_part | 60 ps at TT | 44.8 ps | F14 |
+| clock insertion | 600 ps (700 through the divider) | 997.5 ps core clock, 834.2 ps control clock, flat at SS on the F3 layout; partition alone now 206.6 ps mean from its pin at SS (F14, was 324.2 in F4); redesigned top about 375 ps to the partition pins on placement parasitics (T11) | K3, F14, T11 |
+| clock skew | 100 ps across the hierarchy | 514.4 ps core clock, 133.8 ps control clock, flat at SS on the F3 layout; partition alone 71.6 ps against its 60 ps share in the specification (F9: 60.2), port registers 24.2 ps from the mean (F14); top port registers 62.6 ps (limit 45.5, F3) | K3, F3, F14 |
 | clock wires over 25 um on trunk layers | every one | conv_part 0 of 20 off (K4, R9 layout), conv_top 11 of 85 off (K2, F3 layout) | K4, K2 |
 | SLVT share | at most 32% of cells | 0.7% conv_part, 1.4% top, 0.7% in all (routed) | K2 |
 | top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K2 |
@@ -138,7 +134,7 @@ numpy, pytest and docutils.
   finishing stage swaps the drivers of any pin still over the slew limit
   to their SLVT twins, which changes no wire (flow/slew_twins.tcl).
 - runs/signoff.csv holds the figures that `signoff run --record` wrote in
-  run F9; the sign-off command's record check compares later runs with it.
+  run F14; the sign-off command's record check compares later runs with it.
 - `make views-part` and `make views-top` build one level; the top's stages
   depend on the partition's views and GDS. Each stage is redone when the
   content of its inputs or its settings change, not their dates. The flow's
