@@ -73,8 +73,10 @@ set_output_delay {*}$core -min 0 $other_outputs
 # scan ports
 # In this mode scan_en is held at 0, so scan_in reaches only scan inputs that no flop selects, and scan_out repeats
 # a flop output that is read only in the shift mode. These paths run from the die edge through a partition's
-# chain ends without a spine register, so they are given two cycles.
+# chain ends without a spine register, so they are given two cycles. The hold is moved back by a period of the
+# capturing clock, because a chain may start on a ctrl_clk flop (axil_aresetn's pin register): moved by a core
+# period, that capture kept a whole core period of hold, -449 ps from scan_in[96] after the tree (run R22).
 set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
-set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold -end -from [get_ports {scan_in[*]}]
 set_multicycle_path 2 -setup -to [get_ports {scan_out[*]}]
 set_multicycle_path 1 -hold -to [get_ports {scan_out[*]}]
