@@ -254,8 +254,9 @@ global routing and was fixed in the RTL.
      - test=resets, with the control reset's entry checks counted from
        the control edge that samples it; the four-state run after reset;
        setup and hold at SS on the top's layout
-     - bench 15 of 15 and four-state run 20 of 20 pass; layout timing
-       not yet run
+     - bench 15 of 15 and four-state run 20 of 20 pass; at the top's
+       global routing (run R22) the register reads setup +749.4 ps and
+       hold +118.8 ps at SS; not yet routed or signed off
 
 Clock tree review
 -----------------

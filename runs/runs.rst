@@ -648,5 +648,35 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - +29.8 SS, +22.2 TT, +12.5 FF, both modes
      - 
      - 
-     - F12 unfinished at this record: slack and 22 other checks passed, ir, routing and clocks among them; drc, mutants, gatesim not yet reported; the top's stages of R20 were in placement
+     - F12 ended by a stop of the machine: slack and 22 other checks passed, ir, routing and clocks among them; drc, mutants, gatesim not reported; the top's stages of R20 were in placement
      - signoff.rst
+   * - R21, F13
+     - both
+     - make signoff in a clean checkout of 9e26091, R20's build folder; the partition's stages up to date, the top from placement
+     - +11.0 SS (partition)
+     - 0
+     - +12.5 FF (partition)
+     - 8,361 (top, first pass)
+     - 
+     - F13: every check of the partition passed, drc, mutants and gatesim among them; failed only the record, on a stale pending row
+     - signoff.rst, conv_top_route.rst
+   * - F14
+     - conv_part
+     - the partition's sign-off alone with --record, clean checkout of f3412e9, R20's build folder
+     - +11.0 SS
+     - 0
+     - +29.8 SS, +22.2 TT, +12.5 FF, both modes
+     - 
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - signoff.rst
+   * - R22
+     - conv_top
+     - the top to global routing on R20's views with axil_aresetn's pin register on ctrl_clk (commit f3412e9, design review D4), scratch build folder
+     - -64.2 (global route)
+     - -524.2
+     - +10.0 (func SS)
+     - 9,701
+     - 
+     - no miss at axil_aresetn's register; worst paths res_tready to res_tvalid_reg and part_wgt_data to the east partitions; scan_in[96] to the ctrl_clk chain head read -449 ps of hold after the tree, from the hold multicycle moved by a core period
+     - conv_top_route.rst
