@@ -260,3 +260,75 @@ the spine: the distributor's scheduler (-68.1 ps in R13), the weight
 broadcast to partitions 3 and 7 (-68.3 ps in R15), the checker's tap
 errors into its tile entries (-46.0 and -42.4 ps) and the merge's read
 pointer into res_tdata (-37.9 ps). Hold at FF in R13 is met (+9.3 ps).
+
+Runs R21 to R23: the top on the rebuilt partition
+-------------------------------------------------
+
+Run R21 is ``make signoff`` in a clean checkout of commit 9e26091 (its
+partition is R20's, with pins as wide as their wire). Runs R22 and R23 take
+the top to global routing in a scratch build folder that holds a copy of
+R20's partition, with axil_aresetn's pin register on ctrl_clk (design
+review D4, commit f3412e9); R23 adds the scan_in hold multicycle counted
+in the capturing clock's period (commit e6c36c0). Figures are at SS after
+repair unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13 (R11b's views)
+     - R21
+     - R22
+     - R23
+   * - overflow, first pass
+     - 7,863
+     - 8,361
+     - 9,701
+     - 9,701
+   * - setup WNS, TNS (func)
+     - -85.4 ps, -541.2 ps
+     - -98.7 ps, -2,119.4 ps
+     - -64.2 ps, -524.2 ps
+     - -64.2 ps, -524.2 ps
+   * - worst setup endpoint
+     - ctrl_pin_rst_n_reg
+     - ctrl_pin_rst_n_reg
+     - res_tvalid_reg
+     - res_tvalid_reg
+   * - hold, func SS and FF
+     - -7.0 ps, +9.3 ps
+     - +4.0 ps, +9.1 ps
+     - +10.0 ps, not read
+     - +10.0 ps, +9.4 ps
+   * - hold, shift SS and FF
+     - +9.9 ps, +10.0 ps
+     - +10.1 ps, +10.0 ps
+     - not read
+     - +10.1 ps, +10.0 ps
+   * - hold buffers in the first repair
+     -
+     -
+     - 931 (324 endpoints)
+     - 918 (323 endpoints)
+   * - pins over the slew limit
+     - 2
+     - 15, up to 230.9 ps
+     -
+     - 13, up to 221.5 ps
+
+With the pin register on ctrl_clk, axil_aresetn's register reads setup
++749.4 ps and hold +118.8 ps at global routing (R22), where R21, from the
+RTL before the change, still misses setup by 98.7 ps there. After the tree,
+R22 read -449 ps of hold from scan_in[96] into that register's scan input:
+it heads a top chain, and the hold multicycle on scan_in moved the capture
+edge back by a core period, a whole period short of the control clock's.
+Counted in the capturing clock's period (R23) the path reads +325 ps after
+the tree, and the repair needs 13 fewer hold buffers. The other figures of
+R22 and R23 agree to the last digit.
+
+The worst setup paths of R23 run from res_tready to res_tvalid_reg
+(-64.2 ps), from the weight broadcast registers to partitions 3 and 7 at
+the far end of the spine (-59.4 ps) and from the checker's verdict into
+its clock gates' enables (-25.7 ps). Thirteen pins exceed the slew limit at
+global routing, among them the control clock's leaves on the register
+block (up to 154.8 ps) and one placement buffer at 221.5 ps.

@@ -653,9 +653,9 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
    * - R21, F13
      - both
      - make signoff in a clean checkout of 9e26091, R20's build folder; the partition's stages up to date, the top from placement
-     - +11.0 SS (partition)
-     - 0
-     - +12.5 FF (partition)
+     - +11.0 SS (partition); -98.7 at the top's global route (axil_aresetn, D4)
+     - 0 (partition); -2,119.4 (top)
+     - +12.5 FF (partition); +4.0 SS, +9.1 FF (top)
      - 8,361 (top, first pass)
      - 
      - F13: every check of the partition passed, drc, mutants and gatesim among them; failed only the record, on a stale pending row
@@ -679,4 +679,14 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 9,701
      - 
      - no miss at axil_aresetn's register; worst paths res_tready to res_tvalid_reg and part_wgt_data to the east partitions; scan_in[96] to the ctrl_clk chain head read -449 ps of hold after the tree, from the hold multicycle moved by a core period
+     - conv_top_route.rst
+   * - R23
+     - conv_top
+     - R22 with scan_in's hold multicycle counted in the capturing clock's period (commit e6c36c0)
+     - -64.2 (global route)
+     - -524.2
+     - +10.0 func SS, +9.4 func FF, +10.1 and +10.0 shift
+     - 9,701
+     - 
+     - 13 fewer hold buffers than R22, the scan head's hold +325 ps after the tree; every other figure as R22; 13 pins over the slew limit
      - conv_top_route.rst
