@@ -670,6 +670,16 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 0
      - SIGNOFF PASS, 28 checks
      - signoff.rst
+   * - F16
+     - conv_part
+     - signoff run --release, clean checkout of c5e22f3, R20's build folder
+     - +11.0 SS
+     - 0
+     - +12.5 FF
+     - 
+     - 0
+     - SIGNOFF PASS with the release bars, 29 checks, record among them
+     - signoff.rst
    * - R22
      - conv_top
      - the top to global routing on R20's views with axil_aresetn's pin register on ctrl_clk (commit f3412e9, design review D4), scratch build folder

@@ -681,3 +681,17 @@ The skew that sign-off reads, 71.6 ps, passes its clocks check but lies
 above the 60 ps share that the specification gives the partition. Its
 cause was not read; the layout differs from R11b in its pins, the ECO's
 second routing and the second hold round.
+
+Run F16 is ``signoff run signoff/conv_part.toml --release`` in a clean
+checkout of commit c5e22f3, on the same build folder (the partition's
+stages were up to date). With the release bars, nothing open is allowed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2636 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS conv_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release verdict of the top has not been taken: the top is not signed
+off (its sign-off run of R21 is recorded in conv_top_route.rst).
