@@ -22,14 +22,18 @@ an empty build folder, with a second hold round after the ECO and SLVT
 twins on setup paths in the finishing stage. The earlier pass, F9, was on
 run R11b's layout with 32 nm pins.
 
-The design as a whole is not signed off. The top has been rebuilt on
-R11b's views to global routing (runs R12, R13, R15) with the taps beside
-the clock pin, the feeds' start buffers and axil_aresetn's budget counted
-from the core clock; its routed figures below are still those of run F3
-(flow of commit 4a016ee). Those runs found a fault that the layout could
-not fix (design review D4): axil_aresetn had 730 ps of the control period
-but was sampled on clk at the pin. The RTL now samples it on control edges,
-and no top layout has been built from that RTL yet. Every miss is listed in
+The design as a whole is not signed off, and release 1.0 has not been cut.
+Run R21 is the first `make signoff` of both levels from one clean checkout
+(commit 9e26091): its partition passed every check but the record, on a
+stale pending row (F13), and its top was built on R20's views through
+detailed routing. That top predates the fix of design review D4: in its RTL
+axil_aresetn had 730 ps of the control period but was sampled on clk at
+the pin, and its register missed setup by 98.7 ps at global routing. The
+RTL now samples it on control edges, with its pin register on ctrl_clk
+(commit b981c92). At the top's global routing that register reads setup
++749.4 ps and hold +118.8 ps (run R22), and with the landed constraints
+(run R23, commit e6c36c0) hold is met at SS and FF in both modes while
+setup misses by 64.2 ps on paths spread along the spine. No top has been routed from the landed RTL. Every miss is listed in
 `signoff/pending` and below. The RTL is frozen at the commit named under
 RTL freeze.
 
