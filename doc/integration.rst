@@ -296,17 +296,17 @@ and its own cells.
      - run
    * - conv_part
      - 1%
-     - 1.18%
-     - 1.10%
-     - F3 (as F2, on R3)
+     - 0.933%
+     - 0.868%
+     - F14 (on R20)
    * - conv_top
      - 2%
      - 1.16%
      - 1.43%
      - F3 (on R4)
 
-At TT the workload takes 67.3 mW in each partition and 10.7 mW in the
-top's own cells (F3), about 549 mW in all. Each SRAM is taken at 2 mW, so
+At TT the workload takes 69.2 mW in each partition (F14) and 10.7 mW in
+the top's own cells (F3), about 564 mW in all. Each SRAM is taken at 2 mW, so
 this is an estimate.
 
 Bumps of each rail stand on a 40 um grid with 16 um pads, VDD from

@@ -332,3 +332,54 @@ the far end of the spine (-59.4 ps) and from the checker's verdict into
 its clock gates' enables (-25.7 ps). Thirteen pins exceed the slew limit at
 global routing, among them the control clock's leaves on the register
 block (up to 154.8 ps) and one placement buffer at 221.5 ps.
+
+R21's detailed routing took 12,347 s over its 13 rounds (ten threads).
+The router's count fell from 45,578 after the first round to 3,709 after
+the last, against 8,841 in R4 and 12,443 after round 11 in R10:
+
+.. code-block:: text
+
+   rounds 1 to 13: 45578 20142 12105 7973 6880 6334 5904 5646 5173 4831 4430 3829 3709
+
+No rect-only fault is left; R10's 6,612 at the 32 nm partition pins are
+gone with the 24 nm pins. The rest lies where global routing overflowed:
+1,736 within x = 175 to 200 um (the west crossing of a vertical channel
+and the spine) and 1,868 within x = 475 to 550 um (the east crossing),
+of 3,709 in all.
+
+.. list-table:: R21's router faults after the last round, by kind and layer
+   :header-rows: 1
+
+   * - fault
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+   * - short
+     - 564
+     - 145
+     - 249
+     - 27
+     - 413
+   * - end-of-line keep-out
+     - 474
+     - 269
+     - 501
+     - 74
+     - 35
+   * - metal spacing
+     - 123
+     - 109
+     - 68
+     - 24
+     -
+   * - end-of-line spacing
+     - 121
+     - 70
+     - 102
+     -
+     -
+
+Cut spacing on V3 and V4 adds 167 more. The detailed router put no signal
+wire on M7 (its wire table reads 0 um there), and 4,486 um on M6.
