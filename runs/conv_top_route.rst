@@ -333,6 +333,12 @@ its clock gates' enables (-25.7 ps). Thirteen pins exceed the slew limit at
 global routing, among them the control clock's leaves on the register
 block (up to 154.8 ps) and one placement buffer at 221.5 ps.
 
+.. image:: conv_top_r21.png
+
+The picture shows R21 after detailed routing (cells by kind, from its
+routed database): the top's cells are packed into the spine and into the
+vertical channels beside the west and east crossings.
+
 R21's detailed routing took 12,347 s over its 13 rounds (ten threads).
 The router's count fell from 45,578 after the first round to 3,709 after
 the last, against 8,841 in R4 and 12,443 after round 11 in R10:

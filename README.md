@@ -10,7 +10,7 @@ automotive grade, 1.1 GHz at SS (0.63 V, 100 C). The hardened partition
 AXI4-Lite registers, the stream distributor, the result merge and the
 checker.
 
-![conv_top after detailed routing: eight partitions, top logic in the spine and channels](runs/conv_top_route.png)
+![conv_top after detailed routing in run R21: eight partitions, top logic in the spine and channels, piled at the two channel crossings](runs/conv_top_r21.png)
 
 The partition `conv_part` is signed off: SIGNOFF PASS in run F14 on run
 R20's layout (commit f3412e9; 28 checks passed, among them setup and hold
