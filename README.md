@@ -48,9 +48,9 @@ SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F14 |
 | hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F14 |
-| setup and hold, conv_top | met at SS and FF | setup -118 ps SS (107 endpoints), +22 TT, +95 FF; hold -128 ps SS, -252 TT, -400 FF (1,527 endpoints), shift -89 SS; at global routing on R11b's views: setup -85.4 ps SS, hold -7.0 ps SS (both at axil_aresetn's register, D4), +9.3 ps FF, shift met | F3, R13 |
+| setup and hold, conv_top | met at SS and FF | sign-off figures are still F3's (layout of the first pass): setup -118 ps SS, hold -128 ps SS, -400 ps FF; at global routing of the landed RTL (R23): setup -64.2 ps SS (TNS -524.2), hold +10.0 ps SS and +9.4 ps FF, shift +10.1 and +10.0 ps; R21 (RTL before the D4 fix) -98.7 ps at axil_aresetn's register | F3, R23, R21 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
-| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 8,841 router violations (6,612 rect-only M5, 988 shorts), 4,239 DRC markers, 96 LVS shorts; the rect-only faults are three at each partition pin, 32 nm wide against the 24 nm wire (R10), pins now 24 nm; global-route overflow 7,863 at the channel crossings | F3, R10, R13 |
+| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 3,709 router faults after 13 rounds (R21; R4: 8,841), none rect-only, 1,736 at the west and 1,868 at the east channel crossing, 1,398 of them shorts (564 on M2, 413 on M6); global-route overflow 8,361 (R21) and 9,701 (R23); DRC and LVS not yet run on R21, F3's 4,239 DRC markers and 96 LVS shorts are of the first pass | R21, R23, F3 |
 | other checks, conv_top | pass | gatesim, equiv, crossings, placement, macros, grid, power, IR drop (1.43%), corners, parasitics, sdc pass; structure passes with the register port's allowances (F3s) | F3 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
