@@ -389,3 +389,28 @@ of 3,709 in all.
 
 Cut spacing on V3 and V4 adds 167 more. The detailed router put no signal
 wire on M7 (its wire table reads 0 um there), and 4,486 um on M6.
+
+R21's ECO stage had not finished at this record: its incremental global
+routing of 2,092 nets ran over 35 minutes on one thread. Before the ECO,
+the flow's own timing of R21's routed database at SS (OpenROAD's
+extraction with the kit's rules, read back as SPEF, func constraints; not
+sign-off) reads:
+
+.. code-block:: text
+
+   worst slack max -278.66
+   worst slack min -0.45
+   tns max -6252.19
+   res_tvalid_reg/D              -278.66
+   u_merge.skid_valid_reg/D      -277.61
+   res_tdata[14]_reg/D            -78.91
+   ctrl_pin_rst_n_reg/D           -76.08
+   u_regs.read_addr[0]_reg/SI    -205.22 (ctrl_clk)
+
+The path from res_tready to res_tvalid_reg is the worst at R23's global
+routing too (-64.2 ps, another netlist and placement); its routed delay in
+R21 was not broken down, so whether the east crossing's detours and faults
+add the difference is not known. A
+first attempt of this timing without reading the SPEF back left every
+wire unannotated and read -207 ps and -218 ps at the pin registers; those
+figures are void.

@@ -48,7 +48,7 @@ SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F14 |
 | hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F14 |
-| setup and hold, conv_top | met at SS and FF | sign-off figures are still F3's (layout of the first pass): setup -118 ps SS, hold -128 ps SS, -400 ps FF; at global routing of the landed RTL (R23): setup -64.2 ps SS (TNS -524.2), hold +10.0 ps SS and +9.4 ps FF, shift +10.1 and +10.0 ps; R21 (RTL before the D4 fix) -98.7 ps at axil_aresetn's register | F3, R23, R21 |
+| setup and hold, conv_top | met at SS and FF | sign-off figures are still F3's (layout of the first pass): setup -118 ps SS, hold -128 ps SS, -400 ps FF; at global routing of the landed RTL (R23): setup -64.2 ps SS (TNS -524.2), hold +10.0 ps SS and +9.4 ps FF, shift +10.1 and +10.0 ps; R21 (RTL before the D4 fix) -98.7 ps at axil_aresetn's register at global routing, and after detailed routing, before its ECO, -278.7 ps setup (res_tvalid_reg) and -0.45 ps hold at SS by the flow's own extraction | F3, R23, R21 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
 | DRC, routing and LVS, conv_top | none beyond a stock block; no short | 3,709 router faults after 13 rounds (R21; R4: 8,841), none rect-only, 1,736 at the west and 1,868 at the east channel crossing, 1,398 of them shorts (564 on M2, 413 on M6); global-route overflow 8,361 (R21) and 9,701 (R23); DRC and LVS not yet run on R21, F3's 4,239 DRC markers and 96 LVS shorts are of the first pass | R21, R23, F3 |
 | other checks, conv_top | pass | gatesim, equiv, crossings, placement, macros, grid, power, IR drop (1.43%), corners, parasitics, sdc pass; structure passes with the register port's allowances (F3s) | F3 |
