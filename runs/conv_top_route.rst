@@ -390,8 +390,25 @@ of 3,709 in all.
 Cut spacing on V3 and V4 adds 167 more. The detailed router put no signal
 wire on M7 (its wire table reads 0 um there), and 4,486 um on M6.
 
-R21's ECO stage had not finished at this record: its incremental global
-routing of 2,092 nets ran over 35 minutes on one thread. Before the ECO,
+R21's ECO stage failed. It found 884 slew misses on the extracted routed
+database, buffered 805 nets, resized 180 cells and added 5 hold buffers,
+and its incremental global routing of the 2,092 touched nets ran for about
+50 minutes on one thread. The session then crashed (signal 11) when it
+swapped the partitions for their routing copy ahead of detailed routing:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   Signal 11 received
+    2# sta::equivCellsArcs(sta::LibertyCell const*, sta::LibertyCell const*)
+    3# sta::dbStaCbk::inDbInstSwapMasterBefore(odb::dbInst*, odb::dbMaster*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+
+The detailed routing stage makes the same swap with no timing views read;
+the ECO session has the partition's Liberty view loaded and none for the
+routing copy, which is the likely cause. The stage was not changed or run
+again, so finishing, GDS, views, the top's sign-off, checks-layout and
+handoff of R21 did not run. Before the ECO,
 the flow's own timing of R21's routed database at SS (OpenROAD's
 extraction with the kit's rules, read back as SPEF, func constraints; not
 sign-off) reads:

@@ -658,7 +658,7 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - +12.5 FF (partition); +4.0 SS, +9.1 FF (top)
      - 8,361 (top, first pass)
      - 
-     - F13: every check of the partition passed, drc, mutants and gatesim among them; failed only the record, on a stale pending row; top routed in 13 rounds with 3,709 router faults (12,347 s), own extracted timing before the ECO -278.7 ps setup, -0.45 ps hold at SS; the ECO had not finished at landing
+     - F13: every check of the partition passed, drc, mutants and gatesim among them; failed only the record, on a stale pending row; top routed in 13 rounds with 3,709 router faults (12,347 s), own extracted timing before the ECO -278.7 ps setup, -0.45 ps hold at SS; the top's ECO stage crashed (signal 11 in swapMaster to the partition's routing copy with timing loaded), so the top's sign-off did not run
      - signoff.rst, conv_top_route.rst
    * - F14
      - conv_part

@@ -26,7 +26,8 @@ The design as a whole is not signed off, and release 1.0 has not been cut.
 Run R21 is the first `make signoff` of both levels from one clean checkout
 (commit 9e26091): its partition passed every check but the record, on a
 stale pending row (F13), and its top was built on R20's views through
-detailed routing. That top predates the fix of design review D4: in its RTL
+detailed routing (3,709 router faults left), after which its ECO stage
+crashed, so the top never reached sign-off. That top predates the fix of design review D4: in its RTL
 axil_aresetn had 730 ps of the control period but was sampled on clk at
 the pin, and its register missed setup by 98.7 ps at global routing. The
 RTL now samples it on control edges, with its pin register on ctrl_clk
