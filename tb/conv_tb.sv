@@ -452,6 +452,20 @@ module conv_tb;
       wgt_watch_cycle <= cycle;
   end
 
+  // axil_aresetn is driven like the other AXI4-Lite inputs (interface, Clocks
+  // and resets): it changes only as a control edge passes, by a non-blocking
+  // assignment on the core edge that ends a cycle with ctrl_phase high, never
+  // on another core edge or between edges. Its value at time 0 is no change.
+  realtime control_edge_time = -1.0;
+
+  always @(posedge clk)
+    if (ctrl_phase === 1'b1)
+      control_edge_time = $realtime;
+
+  always @(axil_aresetn)
+    if ($realtime > 0.0 && $realtime != control_edge_time)
+      fail($sformatf("axil_aresetn changed to %b at %0.3f ns, not on a control edge", axil_aresetn, $realtime));
+
   // resets, ports in reset and the control phase
   logic phase_check = 1'b0;
   logic reset_checks = 1'b0;
@@ -869,6 +883,14 @@ module conv_tb;
     repeat (2) @(posedge clk);
   endtask
 
+  // Returns on a control edge: the edge it is called on if that is one, else
+  // the next. Like the master it reads ctrl_phase as it was before the edge,
+  // so it is called on a core edge.
+  task automatic at_control_edge();
+    while (ctrl_phase !== 1'b1)
+      @(posedge clk);
+  endtask
+
   task automatic wait_control_edges(input int count);
     int seen;
     seen = 0;
@@ -942,17 +964,20 @@ module conv_tb;
 
   // resets
   // The first reset starts from an unknown state, so the port checks of a
-  // reset begin after it.
+  // reset begin after it. Both resets fall and rise together, on control
+  // edges.
   task automatic power_up();
     phase_check <= 1'b0;
     reset_checks <= 1'b0;
-    rst_n <= 1'b0;
-    axil_aresetn <= 1'b0;
     irq_enable_bench <= 1'b0;
     res_check_enable <= 1'b0;
     feat_enable <= 1'b0;
     wgt_enable <= 1'b0;
+    at_control_edge();
+    rst_n <= 1'b0;
+    axil_aresetn <= 1'b0;
     repeat (2 * RESET_CYCLES) @(posedge clk);
+    at_control_edge();
     $asserton;
     phase_check <= 1'b1;
     rst_n <= 1'b1;
@@ -961,47 +986,64 @@ module conv_tb;
     reset_checks <= 1'b1;
   endtask
 
-  // Starts are in edges from now and -1 leaves that reset alone. The task
-  // returns on the edge that releases the last reset. With rearm set both
-  // sources restart one edge earlier, so the first weight and feature beats
-  // are presented in the first cycle after the release.
+  // Starts are in core edges from now and -1 leaves that reset alone. rst_n
+  // falls and rises on the edges given. axil_aresetn changes only on control
+  // edges: it falls on the first one from ctrl_start on and rises on the
+  // first one at least ctrl_length core edges after its fall, so either may
+  // come a core edge later than given, or two in a stretched control cycle.
+  // The task returns on the edge that releases the last reset. With rearm set
+  // both sources restart one edge earlier, so the first weight and feature
+  // beats are presented in the first cycle after the release; ctrl_phase in
+  // the cycle before that edge tells whether it is a control edge. A phase
+  // of 0 or 1 is the ctrl_phase of the first core cycle with rst_n low.
   task automatic apply_resets(input int core_start, input int core_length,
                               input int ctrl_start, input int ctrl_length,
                               input bit rearm, input int phase);
     int core_end;
-    int ctrl_end;
-    int last;
-    int first;
+    int ctrl_fall;
+    bit ctrl_done;
+    bit rearmed;
     core_end = core_start >= 0 ? core_start + core_length : -1;
-    ctrl_end = ctrl_start >= 0 ? ctrl_start + ctrl_length : -1;
-    last = core_end > ctrl_end ? core_end : ctrl_end;
-    first = core_start < 0 ? ctrl_start : (ctrl_start < 0 || core_start < ctrl_start ? core_start : ctrl_start);
+    ctrl_fall = -1;
+    ctrl_done = ctrl_start < 0;
+    rearmed = !rearm;
     for (int t = 0; ; t++) begin
-      if (phase >= 0 && t == first + 1 && ctrl_phase != 1'(phase))
+      if (phase >= 0 && core_start >= 0 && t == core_start + 1 && ctrl_phase != 1'(phase))
         fail($sformatf("reset meant to start in control phase %0d started in phase %b", phase, ctrl_phase));
       if (t == core_start)
         rst_n <= 1'b0;
       if (t == core_end)
         rst_n <= 1'b1;
-      if (t == ctrl_start) begin
-        axil_aresetn <= 1'b0;
-        irq_enable_bench <= 1'b0;
+      if (ctrl_phase === 1'b1 && !ctrl_done) begin
+        if (ctrl_fall < 0 && t >= ctrl_start) begin
+          axil_aresetn <= 1'b0;
+          irq_enable_bench <= 1'b0;
+          ctrl_fall = t;
+        end else if (ctrl_fall >= 0 && t >= ctrl_fall + ctrl_length) begin
+          axil_aresetn <= 1'b1;
+          ctrl_done = 1;
+        end
       end
-      if (t == ctrl_end)
-        axil_aresetn <= 1'b1;
       if (core_start >= 0 && t == core_start + RESET_ENTRY_EDGES)
         res_block <= 1'b1;
-      if (rearm && t == last - 1) begin
-        wgt_start(0, wgt_early, 0);
-        feat_start(0, feat_total, 0);
-      end
-      if (t == last)
+      if (t >= core_end && ctrl_done)
         break;
+      if (!rearmed) begin
+        @(negedge clk);
+        if (t + 1 >= core_end &&
+            (ctrl_done || (ctrl_fall >= 0 && t + 1 >= ctrl_fall + ctrl_length && ctrl_phase === 1'b1))) begin
+          wgt_start(0, wgt_early, 0);
+          feat_start(0, feat_total, 0);
+          rearmed = 1;
+        end
+      end
       @(posedge clk);
     end
   endtask
 
+  // both resets fall together on a control edge, and rise together
   task automatic reset_both();
+    at_control_edge();
     apply_resets(0, RESET_CYCLES, 0, RESET_CYCLES, 0, -1);
     repeat (RESET_EXIT_CYCLES + 4) @(posedge clk);
   endtask
@@ -1385,6 +1427,7 @@ module conv_tb;
     phase = scenario % 2;
     if (scenario < 6) begin
       kind = scenario / 2;
+      core_start = phase;
     end else begin
       kind = int'($urandom_range(2));
       core_length = RESET_CYCLES + int'($urandom_range(24));
@@ -1418,12 +1461,16 @@ module conv_tb;
     // EN is cleared first so that the rerun waits for its weights
     if (core)
       axil_write(REG_CTRL, ctrl_value & ~32'h1);
+    // Scenarios 0 to 5 start on a control edge, in phase 0 one control cycle
+    // later than in phase 1. In phase 1 rst_n falls one core edge after the
+    // start, and both pin registers take their resets on the same control
+    // edge. axil_aresetn falls on the start edge in both phases, so a control
+    // reset alone differs between them only in its place against the read.
     axil_start(0, 1, 8'h00, 32'h0, REG_STATUS, 0, 0);
     wait_control_edges(1);
-    if (scenario < 6) begin
+    if (scenario < 6 && phase == 0) begin
       @(posedge clk);
-      while (ctrl_phase == 1'(phase))
-        @(posedge clk);
+      at_control_edge();
     end
     apply_resets(core ? core_start : -1, core_length, control ? ctrl_start : -1, ctrl_length, core,
                  scenario < 6 ? phase : -1);
