@@ -218,8 +218,11 @@ module xprop_tb;
       errors++;
     end
 
+    // axil_aresetn rises on the first control edge from the core reset's release on, as the interface asks
     repeat (reset_cycles - 1) @(posedge clk);
     rst_n <= 1'b1;
+    while (ctrl_phase !== 1'b1)
+      @(posedge clk);
     axil_aresetn <= 1'b1;
     @(negedge clk);
     checking = 1'b1;
