@@ -63,11 +63,13 @@ foreach setting [split $::env(GROUTE_ADJUST) ,] {
 }
 global_route -start_incremental
 
-# slew first with scan_en free, then hold in the functional mode at SS; the shift mode and FF keep the repair of
-# their own sessions after global routing
+# slew first with scan_en free, then setup and hold in the functional mode at SS; the shift mode and FF keep the
+# hold repair of their own sessions after global routing. Detailed routing of the congested channel crossings
+# lengthened the spine's paths: setup went from -98.7 ps after global routing to -278.7 ps (run R21).
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 
 set changed 0
