@@ -360,3 +360,47 @@ The scores did not move. Mutant 93 of the top is proved equivalent by Q1,
 which signoff's own analysis does not reach within its minute, so it still
 counts as a survivor there. Times come from a machine shared with other
 runs and vary by some tens of seconds.
+
+The control reset on control edges
+----------------------------------
+
+The interface asks for axil_aresetn to be driven on control edges, like the
+other AXI4-Lite inputs, since its pin register is on ctrl_clk (design
+review D4). The bench changed it on any core edge, in the power-up, in
+``reset_both`` and in the reset scenarios. It now drops and releases the
+pin only on control edges: the power-up and ``reset_both`` move both resets
+together, and the scenarios start on a control edge, so that rst_n falls
+one core edge after the start in phase 1. Scenarios 0, 1, 3, 4 and 5 give
+the design the same timing as before, checked against a trace of the old
+bench; scenario 2's release comes one control
+cycle later (17 core cycles low). A new bench check fails whenever the pin
+changes at any other time. A throwaway edit that released the pin one core
+edge late failed all 12 runs with::
+
+   BENCH FAIL axil_aresetn changed to 1 at 31.395 ns, not on a control edge (cycle 35)
+
+and the check also flags the old schedule (six changes in test=resets).
+
+The four-state bench released axil_aresetn with rst_n on any core edge. It
+now releases it on the first control edge from rst_n's release on, so the
+control reset may last one core cycle longer than the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - B3
+     - ``signoff run --only lock,design,bench,coverage`` for conv_top and
+       conv_part, at commit d73d683
+     - bench 15 of 15 at each level; lines and branches 100%; 87 s each
+   * - X3
+     - ``make xprop`` at commit b44d382
+     - 20 of 20 with 16 reset cycles. With 5 cycles it fails (irq unknown
+       in 2 of 522 cycles); with 6 it now passes, where run X1 failed,
+       because the control reset rises one core cycle later
+
+Mutants were not run on the new bench. The new check cannot see a blocking
+change in the same time step just before a control edge, since the
+simulator's order there is undefined.
