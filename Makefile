@@ -183,15 +183,9 @@ route-top: groute-top
 	@$(STAGE) $(TOP)/route "flow/droute_top.tcl $(SESSION) $(TOP)/groute.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute_top.tcl
 
-# repair and incremental global routing with timing, detailed routing of the touched nets without it (the swap to
-# the partitions' routing copy needs a session without timing views), then the report with timing
 eco-top: route-top
-	@$(STAGE) $(TOP)/eco "flow/eco_top.tcl flow/droute_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" \
-	  "$(TOP_ENV) $(ROUTE_THREADS)" \
-	  sh -c 'env $(TOP_ENV) THREADS=$(ROUTE_THREADS) ECO_PHASE=repair $(OPENROAD) flow/eco_top.tcl && \
-	    { [ -f $(TOP)/eco.odb ] || env $(TOP_ENV) THREADS=$(ROUTE_THREADS) DROUTE_FROM=eco_groute DROUTE_TO=eco \
-	      $(OPENROAD) flow/droute_top.tcl; } && \
-	    env $(TOP_ENV) THREADS=$(ROUTE_THREADS) ECO_PHASE=report $(OPENROAD) flow/eco_top.tcl'
+	@$(STAGE) $(TOP)/eco "flow/eco_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
+	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl
 
 finish-top: eco-top
 	@$(STAGE) $(TOP)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \

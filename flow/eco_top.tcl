@@ -1,18 +1,6 @@
 source flow/load.tcl
 file mkdir $out/reports
-# The stage runs in three sessions: this script repairs and routes the touched nets globally (ECO_PHASE repair,
-# eco_groute.odb), flow/droute_top.tcl routes them in detail without timing views (eco.odb), and this script reports
-# the result (ECO_PHASE report). The detailed routing swaps each partition for its routing copy, which has no timing
-# view; with timing loaded that swap crashed the session (signal 11 in sta::equivCellsArcs, run R21).
-set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair"}]
-if {$phase eq "repair"} {
-  file delete -force $out/eco.odb $out/eco_groute.odb
-  read_db $out/route.odb
-} elseif {$phase eq "report"} {
-  read_db $out/eco.odb
-} else {
-  error "ECO_PHASE must be repair or report, not $phase"
-}
+read_db $out/route.odb
 read_timing SS
 set ::clock_tree_built 1
 read_constraints
@@ -43,10 +31,6 @@ proc report_slack {path title} {
   }
   set_case_analysis 0 [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -violators >> $path
-}
-if {$phase eq "report"} {
-  report_slack $reports/eco_slack.rpt "after the ECO"
-  exit
 }
 file delete $reports/eco_slack.rpt
 report_slack $reports/eco_slack.rpt "before the ECO"
@@ -122,5 +106,51 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets of added, resized or moved cells routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# the detailed routing of the touched nets follows in a session without timing views
-write_db $out/eco_groute.odb
+# the partitions under top M6 blockages, as in the detailed routing stage (DRT-0073)
+if {[[ord::get_db] findMaster conv_part_route] eq "NULL"} {
+  read_lef $out/conv_part_route.lef
+}
+
+# The routing copy gets the partition's timing under its own name. Without a timing view the swap below crashed the
+# session in the timer (signal 11 in sta::equivCellsArcs, run R21). The detailed routing stays in this session,
+# since a new session would route every net again from its guide over the existing wires (run R21e: 354,547 wires
+# in track assignment and over a million violations half way through the first round).
+set channel [open $::env(PART_VIEWS)/conv_part_SS.lib]
+set text [read $channel]
+close $channel
+foreach {from to} {{library (conv_part_SS)} {library (conv_part_route_SS)} {cell ("conv_part")} {cell ("conv_part_route")}} {
+  if {[string first $from $text] < 0} {
+    error "the partition's timing view has no '$from'"
+  }
+  set text [string map [list $from $to] $text]
+}
+set channel [open $out/conv_part_route_SS.lib w]
+puts -nonewline $channel $text
+close $channel
+read_liberty $out/conv_part_route_SS.lib
+set partition [[ord::get_db] findMaster conv_part]
+set route_copy [[ord::get_db] findMaster conv_part_route]
+set m6 [$tech findLayer M6]
+set blockages {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $partition} {
+    $inst swapMaster $route_copy
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $route_copy} {
+    $inst swapMaster $partition
+  }
+}
+write_db $out/eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
+report_slack $reports/eco_slack.rpt "after the ECO"
