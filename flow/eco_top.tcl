@@ -106,15 +106,23 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets of added, resized or moved cells routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
+# Only the nets without wires keep their guides. The detailed router routes every net that has a guide again, over
+# the wires that the routed ones keep: runs R21e and R21f assigned 354,547 wires to tracks, a whole routing, and
+# had over a million violations within the first round. With the guides of routed nets cleared it routes the
+# rest alone (run R21g).
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+
 # the partitions under top M6 blockages, as in the detailed routing stage (DRT-0073)
 if {[[ord::get_db] findMaster conv_part_route] eq "NULL"} {
   read_lef $out/conv_part_route.lef
 }
 
 # The routing copy gets the partition's timing under its own name. Without a timing view the swap below crashed the
-# session in the timer (signal 11 in sta::equivCellsArcs, run R21). The detailed routing stays in this session,
-# since a new session would route every net again from its guide over the existing wires (run R21e: 354,547 wires
-# in track assignment and over a million violations half way through the first round).
+# session in the timer (signal 11 in sta::equivCellsArcs, run R21).
 set channel [open $::env(PART_VIEWS)/conv_part_SS.lib]
 set text [read $channel]
 close $channel
