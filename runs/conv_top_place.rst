@@ -280,3 +280,70 @@ from 723,211 to 5,556,523, and the router used M7 over the partitions. The
 overflow after two congestion rounds was 10,612, of it 7,780 on M6 at the
 partitions' pins, against R10's 1,632 on M6. This was not taken into the
 flow.
+
+The spine's port and broadcast paths
+------------------------------------
+
+After the D4 fix the worst paths at global routing were res_tready to
+res_tvalid_reg (-64.2 ps in run R23) and the weight broadcast to
+partitions 3 and 7 (-59.4 ps). In R23 the result port's ready came in at
+x = 676 um, went west to an OA21 at x = 457 um beside the skid register
+u_merge.skid_valid_reg, and came back to res_tvalid_reg at x = 635 um.
+The skid register's next state joins res_tready with the merge's pop, and
+the placer kept it with the merge. The broadcast's last pipeline stage
+stood at the west crossing, about 400 um from partitions 3 and 7. Runs P17
+to P20 each placed the top again from R23's partition views and routed it
+globally (`make groute-top`, 8 threads on two cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow
+     - setup WNS (ps)
+     - TNS (ps)
+   * - R23
+     - none
+     - 9,701
+     - -64.2
+     - -524.2
+   * - P17
+     - the broadcast registers (204, the last stage of the distributor's
+       spine pipelines) moved after global placement, with 1,223 buffers and
+       inverters the placer had added, to the middle of their partition pins;
+       port budgets 80 ps shorter before the tree
+     - 89,461
+     - stopped
+     -
+   * - P18
+     - the same registers and their 208 inverters held there during global
+       placement; port budgets as P17
+     - 64,663
+     - stopped
+     -
+   * - P19
+     - port budgets 80 ps shorter before the tree only
+     - 8,350
+     - -133.5
+     - -657.9
+   * - P20
+     - u_merge.skid_valid_reg held in the spine 40 um from the result pins
+       during global placement
+     - 10,527
+     - -57.1
+     - -984.8
+
+P17 and P18 put the broadcast's fan-in and fan-out on the spine's west
+half at once: its nets between x = 195 and 320 um ran in the gcells over
+the partitions, where there is no track. The broadcast stays where the
+placer puts it. The port margin of P19 models the derates' share of a port
+budget after the tree (about (1.092 - 0.95) x 570 ps), but the OA21 stayed
+at x = 464 um, beside the skid register, and the path lost more. P20 holds
+the skid register instead, and res_tready's path left the ten worst (each
+of them -38.8 ps or worse). Its worst paths are the weight broadcast
+(-57.1 ps) and the distributor's scheduler (u_dist.u_wgt.start_block_reg
+to u_dist.sched_col, -56.2 ps), and its hold at SS after global routing
+is -10.8 ps (R23: +10.0 ps). The overflow of runs that differ only in
+placement moved by about 15% either way (P19, P20), so P20's 10,527 is
+not read as a change. The flow keeps P20's hold of the skid register.
