@@ -343,7 +343,7 @@ at x = 464 um, beside the skid register, and the path lost more. P20 holds
 the skid register instead, and res_tready's path left the ten worst (each
 of them -38.8 ps or worse). Its worst paths are the weight broadcast
 (-57.1 ps) and the distributor's scheduler (u_dist.u_wgt.start_block_reg
-to u_dist.sched_col, -56.2 ps), and its hold at SS after global routing
+to u_dist.sched_col, -56.7 ps), and its hold at SS after global routing
 is -10.8 ps (R23: +10.0 ps). The overflow of runs that differ only in
 placement moved by about 15% either way (P19, P20), so P20's 10,527 is
 not read as a change. The flow keeps P20's hold of the skid register.

@@ -431,3 +431,36 @@ add the difference is not known. A
 first attempt of this timing without reading the SPEF back left every
 wire unannotated and read -207 ps and -218 ps at the pin registers; those
 figures are void.
+
+The ECO stage on the routed top
+-------------------------------
+
+The crash above is fixed by giving the routing copy a timing view: the ECO
+session writes the partition's SS Liberty view under the copy's name and
+reads it before the swap. A session that read R21's routed database and
+SS timing then swapped all eight partitions to the copy and back with the
+timer running (worst slack unchanged before, between and after).
+
+The detailed routing of the ECO then showed a second fault. Runs R21e (the
+routing moved to a session of its own, without timing) and R21f (in the
+ECO's session, commit bf64511, also repairing setup) both assigned tracks
+to a whole routing, not to the touched nets:
+
+.. code-block:: text
+
+   R21e  2,092 nets routed again; track assignment 194,212 vertical and
+         160,335 horizontal wires; 1,081,276 violations at 50% of round 0
+   R21f  2,541 nets routed again; 195,088 and 161,206 wires;
+         1,456,001 violations at 80% of round 0
+
+Both were stopped. Every net of the database keeps the guide of its
+global route, and the detailed router routes every net that has a guide,
+over the wires that the rest keep. Run R21g read R21's routed database,
+took the wires of 2,000 nets away and cleared the guides of every net that
+kept its wires: the router assigned 47,881 wires and ended its first round
+with 9,105 violations, among them the faults the top already had. The ECO
+stage now clears those guides before detailed routing (commit f30923e).
+
+The ECO also repairs setup now, before hold, on the extracted parasitics
+of the routed database: detailed routing of the crossings took R21's setup
+from -98.7 ps after global routing to -278.7 ps.
