@@ -184,8 +184,9 @@ route-top: groute-top
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute_top.tcl
 
 eco-top: route-top
-	@$(STAGE) $(TOP)/eco "flow/eco_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
-	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl
+	@$(STAGE) $(TOP)/eco "flow/spef.tcl flow/eco_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" \
+	  "$(TOP_ENV) $(ROUTE_THREADS)" sh -c 'env $(TOP_ENV) SPEF_DB=route $(OPENROAD) flow/spef.tcl && \
+	    env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl'
 
 finish-top: eco-top
 	@$(STAGE) $(TOP)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \

@@ -12,9 +12,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $out/reports
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
-read_spef $out/eco.spef
+# parasitics of route.odb from flow/spef.tcl
+read_spef $out/route.spef
 
 proc report_slack {path title} {
   set channel [open $path a]
