@@ -700,3 +700,63 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 
      - 13 fewer hold buffers than R22, the scan head's hold +325 ps after the tree; every other figure as R22; 13 pins over the slew limit
      - conv_top_route.rst
+   * - R21e, R21f, R21h
+     - conv_top
+     - the ECO stage on R21's routed database: R21e in two sessions (commit fe6d703), R21f in one with the routing copy's timing view (bf64511), R21h with the guides of routed nets cleared (f30923e)
+     -
+     -
+     -
+     -
+     - over a million violations in the first round of detailed routing, each stopped
+     - R21e and R21f routed every net again (354,547 wires); R21h routed only the touched nets (104,807 wires) but after extraction in the same session
+     - conv_top_route.rst
+   * - R21g, R21i
+     - conv_top
+     - tests on R21's routed database: 2,000 nets unrouted, the guides of the rest cleared, one round of detailed routing; R21i after extraction
+     -
+     -
+     -
+     -
+     - R21g 1,397 at 10% of the round, 9,105 at its end; R21i 236,532 at 10%
+     - 47,881 wires assigned in both; extraction rewrites the wires (fix: flow/spef.tcl, commit 1f566df)
+     - conv_top_route.rst
+   * - P17 to P20
+     - conv_top
+     - placement of the spine's port and broadcast paths, to global routing (commits after fe6d703, scratch build folder)
+     - P19 -133.5, P20 -57.1 (global route)
+     - P19 -657.9, P20 -984.8
+     - P20 -10.8 func SS
+     - P17 89,461, P18 64,663, P19 8,350, P20 10,527
+     -
+     - P20 (skid register held 40 um from the result pins) kept, commit 81b08fb: res_tready's path left the ten worst
+     - conv_top_place.rst
+   * - B3, X3
+     - both
+     - bench and four-state bench driving axil_aresetn on control edges (commits d73d683, b44d382)
+     -
+     -
+     -
+     -
+     -
+     - bench 15 of 15 at each level, lines and branches 100%; four-state 20 of 20
+     - bench.rst
+   * - R24
+     - conv_top
+     - detailed routing of R23's global routing (landed RTL and constraints; commit fe6d703, 12 rounds, 10 threads)
+     - -64.2 (global route)
+     - -524.2
+     - as R23
+     - 9,701
+     - 5,465 router faults (R21: 3,709), 3,346 at the east and 2,111 at the west crossing; 2,011 shorts (867 on M2, 452 on M6), 256 of them with a supply net
+     - 12,514 s; the ECO, finishing and the top's sign-off continued from commit 1f566df
+     - conv_top_route.rst
+   * - CI14
+     - both
+     - .ci/run in a clean clone of 34464e1, empty HOME, two cores
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 2,195 s
+     -
