@@ -189,8 +189,8 @@ eco-top: route-top
 	    env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl'
 
 finish-top: eco-top
-	@$(STAGE) $(TOP)/finish "flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
-	  sh -c 'env $(TOP_ENV) $(OPENROAD) flow/slew_twins.tcl && env $(TOP_ENV) $(OPENROAD) flow/finish.tcl'
+	@$(STAGE) $(TOP)/finish "flow/slew_twins_top.tcl flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" \
+	  "$(TOP_ENV)" sh -c 'env $(TOP_ENV) $(OPENROAD) flow/slew_twins_top.tcl && env $(TOP_ENV) $(OPENROAD) flow/finish.tcl'
 
 # KLayout finds a relative LEF path from the DEF's folder, so the partition's LEF is given in full.
 gds-top: finish-top gds-part

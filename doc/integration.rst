@@ -5,9 +5,13 @@ Elderberry-CONV is delivered as one hard block, conv_top, which holds
 eight copies of the hardened partition conv_part. The outline is 676.56 by
 338.28 um with partitions of 157.14 um. The partition has been rebuilt and
 signed off on that outline (runs R20 and F14), and the top has been routed
-on it (run R21, with 3,709 router faults left) but not yet through sign-off
-or hand-off. Unless a figure names F14, the routed figures below are still
-those of the 670.08 by 335.04 um layout of runs R3 and R4.
+on it (run R21 with 3,709 router faults left, run R24 from the current RTL
+with 5,465) but not yet through sign-off or hand-off. Sign-off run F17
+judged R21's routed top without its ECO: static drop 1.22% on VDD and
+1.45% on VSS, clock slew 51.0 ps at TT, mean clock arrival 618 ps (core)
+and 605 ps (control) at SS. Unless a figure names F14 or F17, the routed
+figures below are still those of the 670.08 by 335.04 um layout of runs R3
+and R4.
 A DMA feeds it features and weights and takes its results over three
 AXI4-Stream ports on the core clock, and software programs it over
 AXI4-Lite on the control clock. Ports, registers and stream formats are

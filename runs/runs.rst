@@ -760,3 +760,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      -
      - exit 0 in 2,195 s
      -
+   * - F17, F17b
+     - conv_top
+     - sign-off's layout, logic and timing checks on R21's routed top without its ECO (checkout of 9e26091)
+     - -175.2 SS
+     -
+     - -0.45 SS, -71.2 FF
+     -
+     - LVS 134 shorts; routing the router's faults
+     - grid, placement, structure, macros, equiv, rtl items pass; drop 1.22% VDD, 1.45% VSS; 268 slew pins; port skew 60.8 ps
+     - signoff.rst

@@ -695,3 +695,41 @@ stages were up to date). With the release bars, nothing open is allowed:
 
 The release verdict of the top has not been taken: the top is not signed
 off (its sign-off run of R21 is recorded in conv_top_route.rst).
+
+The routed top through sign-off's checks (F17)
+----------------------------------------------
+
+Run F17 is ``signoff run signoff/conv_top.toml --only
+placement,macros,grid,routing,antenna,lvs,ir,slack,clocks,electrical,equiv,structure``
+on R21's routed top, finished and streamed without its ECO (a checkout of
+commit 9e26091, R21's source, with the finishing stage's lookup of the
+partitions' bus pins fixed as in flow/slew_twins_top.tcl). It is the first
+sign-off reading of a routed top since F3. R21's RTL predates the fix of
+design review D4 and its constraints the scan_in hold multicycle of commit
+e6c36c0, so its slack figures at ctrl_pin_rst_n_reg and at the chain
+heads are not the landed design's. Equivalence and the RTL comparison
+(F17b, ``--only equiv,rtl``) needed the synthesised netlist linked in.
+
+.. code-block:: text
+
+   PASS  structure, placement, grid, macros, equiv
+   PASS  ir           drop/VDD 1.2213 % (at most 2), drop/VSS 1.448 % (at most 2)
+   OPEN  electrical   268 pins over the slew limit at SS, worst 223.6 ps
+   OPEN  slack        setup -175.2 ps SS (scan_in[96] to u_regs.read_addr[0]_reg/SI),
+                      -112.6 ps at ctrl_pin_rst_n_reg, -58.1 ps at res_tvalid_reg;
+                      hold -0.45 ps SS, -71.2 ps FF (229 endpoints)
+   OPEN  clocks       port registers 60.8 ps from the mean at SS (limit 45.5, 3 of 212);
+                      clock slew 51.0 ps at TT; mean arrival 618 ps core, 605 ps control at SS
+   OPEN  lvs          134 shorts: VDD to VSS to _00109_ to _00118_, ...
+   OPEN  routing      4 of 37 items passed (the router's faults)
+   FAIL  rtl          every item passed; the pending row conv_top:rtl was stale
+   N/A   antenna      the kit has no antenna rules
+
+The VDD to VSS short that F3 also found is not drawn in the grid: the
+grid check passes, and LVS joins the two supplies through signal nets that
+router shorts tie to one and the other. It goes with the router faults.
+The flow's own timing of R21 before the ECO read -278.7 ps at
+res_tvalid_reg; sign-off reads -58.1 ps there, and the difference was not
+traced. The pending row conv_top:rtl (F3's 197 unmatched registers) has
+been removed: every register of R21's routed top matched the RTL. DRC,
+power, gatesim and the function checks were not run.

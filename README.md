@@ -10,7 +10,7 @@ automotive grade, 1.1 GHz at SS (0.63 V, 100 C). The hardened partition
 AXI4-Lite registers, the stream distributor, the result merge and the
 checker.
 
-![conv_top after detailed routing in run R21: eight partitions, top logic in the spine and channels, piled at the two channel crossings](runs/conv_top_r21.png)
+![conv_top after detailed routing in run R24: eight partitions, top logic in the spine and channels, piled at the two channel crossings](runs/conv_top_r24.png)
 
 The partition `conv_part` is signed off: SIGNOFF PASS in run F14 on run
 R20's layout (commit f3412e9; 28 checks passed, among them setup and hold
@@ -23,20 +23,23 @@ twins on setup paths in the finishing stage. The earlier pass, F9, was on
 run R11b's layout with 32 nm pins.
 
 The design as a whole is not signed off, and release 1.0 has not been cut.
-Run R21 is the first `make signoff` of both levels from one clean checkout
-(commit 9e26091): its partition passed every check but the record, on a
-stale pending row (F13), and its top was built on R20's views through
-detailed routing (3,709 router faults left), after which its ECO stage
-crashed, so the top never reached sign-off. That top predates the fix of design review D4: in its RTL
-axil_aresetn had 730 ps of the control period but was sampled on clk at
-the pin, and its register missed setup by 98.7 ps at global routing. The
-RTL now samples it on control edges, with its pin register on ctrl_clk
-(commit b981c92). At the top's global routing that register reads setup
-+749.4 ps and hold +118.8 ps (run R22), and with the landed constraints
-(run R23, commit e6c36c0) hold is met at SS and FF in both modes while
-setup misses by 64.2 ps on paths spread along the spine. No top has been routed from the landed RTL. Every miss is listed in
-`signoff/pending` and below. The RTL is frozen at the commit named under
-RTL freeze.
+Run R24 routed the top from the landed RTL (commit fe6d703, after the fix
+of design review D4, which samples axil_aresetn on control edges): 5,465
+router faults after 13 rounds, 3,346 of them at the east and 2,111 at the
+west crossing of a vertical channel and the spine, where global routing
+overflows (9,701). Its ECO stage was still running at the last landing.
+The top's ECO stage had three faults, each found on R21's routed database
+and fixed (runs/conv_top_route.rst): the swap to the partitions' routing
+copy crashed the timer, the detailed router routed every net that kept a
+global-route guide again, and the extraction for the repair rewrote the
+wires that the router then read. Sign-off run F17 judged R21's routed top
+(the RTL before D4, no ECO) on the layout, logic and timing checks: grid,
+placement, structure, macros and static drop pass (1.22% on VDD, 1.45% on
+VSS), while LVS finds 134 shorts, routing the router's faults, setup
+misses by 175.2 ps at SS and hold by 71.2 ps at FF. The VDD to VSS short
+is a chain of signal nets that router shorts tie to both supplies. Every
+miss is listed in `signoff/pending` and below. The RTL is frozen at the
+commit named under RTL freeze.
 
 ## Targets
 
@@ -49,13 +52,13 @@ SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F14 |
 | hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F14 |
-| setup and hold, conv_top | met at SS and FF | sign-off figures are still F3's (layout of the first pass): setup -118 ps SS, hold -128 ps SS, -400 ps FF; at global routing of the landed RTL (R23): setup -64.2 ps SS (TNS -524.2), hold +10.0 ps SS and +9.4 ps FF, shift +10.1 and +10.0 ps; R21 (RTL before the D4 fix) -98.7 ps at axil_aresetn's register at global routing, and after detailed routing, before its ECO, -278.7 ps setup (res_tvalid_reg) and -0.45 ps hold at SS by the flow's own extraction | F3, R23, R21 |
+| setup and hold, conv_top | met at SS and FF | sign-off on R21's routed top without ECO (RTL and constraints before D4 and commit e6c36c0): setup -175.2 ps SS (scan_in[96] to a ctrl_clk chain head), -112.6 ps at ctrl_pin_rst_n_reg, -58.1 ps at res_tvalid_reg; hold -0.45 ps SS, -71.2 ps FF (229 endpoints); at global routing of the landed RTL (R23): setup -64.2 ps SS (TNS -524.2), hold +10.0 ps SS and +9.4 ps FF, shift +10.1 and +10.0 ps; with the skid register held beside the result pins (P20, commit 81b08fb) -57.1 ps, the weight broadcast and the distributor's scheduler | F17, R23, P20 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
-| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 3,709 router faults after 13 rounds (R21; R4: 8,841), none rect-only, 1,736 at the west and 1,868 at the east channel crossing, 1,398 of them shorts (564 on M2, 413 on M6); global-route overflow 8,361 (R21) and 9,701 (R23); DRC and LVS not yet run on R21, F3's 4,239 DRC markers and 96 LVS shorts are of the first pass | R21, R23, F3 |
-| other checks, conv_top | pass | gatesim, equiv, crossings, placement, macros, grid, power, IR drop (1.43%), corners, parasitics, sdc pass; structure passes with the register port's allowances (F3s) | F3 |
+| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 5,465 router faults after 13 rounds from the landed RTL (R24; R21: 3,709), 3,346 at the east and 2,111 at the west channel crossing, 2,011 shorts (867 on M2, 452 on M6), 256 with a supply net; global-route overflow 9,701 (R23); LVS on R21: 134 shorts, VDD to VSS joined through signal nets shorted to both (F17); DRC not run on a new top (F3: 4,239 markers) | R24, F17, F3 |
+| other checks, conv_top | pass | on R21's routed top: grid, placement, structure and macros pass, static drop 1.22% VDD and 1.45% VSS (limit 2%), clock slew 51.0 ps at TT, port registers up to 60.8 ps from the mean at SS (limit 45.5, 3 of 212), 268 pins over the slew limit at SS (F17); gatesim, crossings, power, corners, parasitics and sdc last passed on F3 | F17, F3 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
-| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases; lines and branches 100% at both levels | F2, C3 |
+| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases at both levels with axil_aresetn driven on control edges; lines and branches 100% | B3 |
 | mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | M4 |
 | mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F14 |
 | gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist | F14 |
@@ -71,7 +74,7 @@ SRAM views, so it is an estimate.
 | SLVT share | at most 32% of cells | 0.7% conv_part, 1.4% top, 0.7% in all (routed) | K2 |
 | top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K2 |
 | scan chains | at most 1,500 flops, each shifts | 12 of 1,206 or 1,207 a partition, 4 of 1,439 or 1,440 at the top; routed netlists: 12 of 12 partition chains, 100 of 100 at the top | S5 |
-| four-state run after reset | no control output unknown | 20 of 20 checks pass | X2 |
+| four-state run after reset | no control output unknown | 20 of 20 checks pass; a 5-cycle reset fails as it should | X3 |
 | cells | 69,256 a partition, 19,725 of the top's own, 573,773 in all at synthesis; about 746,000 in all after layout (S6) | 84,152 a partition after routing, 24,709 of the top's own at placement, 697,925 in all | S6, F2, R4 |
 | die | 2:1 rectangle, at most 234,100 um2 (partition 25,300) | 676.56 x 338.28 um (228,866 um2), partition 157.14 um square (24,693 um2), starting utilization 52.87%; R7 at 156.87 um read 53.05% | R7, R9 |
 
