@@ -492,3 +492,20 @@ packed in the spine and at the crossings.
 The ECO stage on R24 runs from commit 1f566df with the global placement
 script of commit f30923e left in the checkout, so that every stage up to
 routing stays R24's (commit 81b08fb changed only global placement).
+
+R24's ECO stage (commit 1f566df) started from the extraction of its own
+session. The flow's own timing of the routed database before the repair
+(SS, func constraints; not sign-off, and on R21 this extraction read
+-278.7 ps where sign-off read -58.1 ps):
+
+.. code-block:: text
+
+   scan_en 0:  worst slack max -182.85   worst slack min 2.22   tns max -9024.83
+   scan_en 1:  worst slack min -274.71
+   max slew: place12695/A 273.96 ps, u_part5/feat_go_dw_shift[2] 266.00 ps, ...
+
+The repair added or resized 1,286 cells and routed 2,348 nets again. Track
+assignment took 110,114 wires, the touched nets alone, and the first round
+of detailed routing stood at 89,274 violations at 80%. The stage had not
+ended at the last landing, and a stop ends it, so R24 has no ECO database
+yet.

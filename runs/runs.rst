@@ -748,7 +748,7 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - as R23
      - 9,701
      - 5,465 router faults (R21: 3,709), 3,346 at the east and 2,111 at the west crossing; 2,011 shorts (867 on M2, 452 on M6), 256 of them with a supply net
-     - 12,514 s; the ECO, finishing and the top's sign-off continued from commit 1f566df
+     - 12,514 s; flow's own timing before the ECO -182.9 ps setup, TNS -9,024.8 ps; the ECO (commit 1f566df) was in its first round of detailed routing at the last landing
      - conv_top_route.rst
    * - CI14
      - both
@@ -770,3 +770,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - LVS 134 shorts; routing the router's faults
      - grid, placement, structure, macros, equiv, rtl items pass; drop 1.22% VDD, 1.45% VSS; 268 slew pins; port skew 60.8 ps
      - signoff.rst
+   * - CI15
+     - both
+     - .ci/run in a clean clone of 46117f7, empty HOME, four cores
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 1,074 s
+     -
