@@ -36,8 +36,9 @@ wires that the router then read. Sign-off run F17 judged R21's routed top
 (the RTL before D4, no ECO) on the layout, logic and timing checks: grid,
 placement, structure, macros and static drop pass (1.22% on VDD, 1.45% on
 VSS), while LVS finds 134 shorts, routing the router's faults, setup
-misses by 175.2 ps at SS and hold by 71.2 ps at FF. The VDD to VSS short
-is a chain of signal nets that router shorts tie to both supplies. Every
+misses by 175.2 ps at SS and hold by 71.2 ps at FF. LVS joins VDD and
+VSS through two signal nets (_00109_ and _00118_) while the grid check
+passes, so that short runs through the router's faults, not the grid. Every
 miss is listed in `signoff/pending` and below. The RTL is frozen at the
 commit named under RTL freeze.
 
