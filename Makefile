@@ -57,7 +57,7 @@ CHECK_DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
 
 .PHONY: all kit synth-part floorplan-part scan-part pdn-part global-part stitch-part place-part picture-part cts-part \
   groute-part route-part eco-part eco-hold-part finish-part gds-part views-part synth-top floorplan-top scan-top pdn-top global-top stitch-top \
-  place-top picture-top cts-top groute-top route-top eco-top finish-top gds-top ci-flow check-floorplan
+  place-top picture-top cuts-top cts-top groute-top route-top eco-top finish-top gds-top ci-flow check-floorplan
 
 # The top's stages depend on the partition's views and GDS, which the partition's stages leave alone while their
 # own inputs are unchanged.
@@ -202,6 +202,11 @@ gds-top: finish-top gds-part
 picture-top:
 	@$(STAGE) $(TOP)/picture "flow/picture.py $(TOP)/reports/place_boxes.txt" "" \
 	  klayout -b -r flow/picture.py -rd boxes=$(TOP)/reports/place_boxes.txt -rd png=$(TOP)/place.png
+
+# census of the top's signal nets across the spine from one stage's database; reads it and changes nothing
+CUTS_STAGE ?= groute
+cuts-top:
+	env CUTS_DB=$(TOP)/$(CUTS_STAGE).odb CUTS_REPORT=$(TOP)/reports/spine_cuts_$(CUTS_STAGE).txt $(OPENROAD) flow/spine_cuts.tcl
 
 views-top: gds-top
 	@$(STAGE) $(TOP)/views "flow/views.tcl $(SESSION) $(TOP_SDC) $(TOP)/final.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \

@@ -509,3 +509,55 @@ assignment took 110,114 wires, the touched nets alone, and the first round
 of detailed routing stood at 89,274 violations at 80%. The stage had not
 ended at the last landing, and a stop ends it, so R24 has no ECO database
 yet.
+
+The spine's nets by cut (run N1)
+--------------------------------
+
+Run N1 counted, on R24's global-routing database, the top's signal nets
+whose pins lie on both sides of each vertical cut of the die
+(`make cuts-top`, flow/spine_cuts.tcl, which reads the database and changes
+nothing). A cut at x = 170 um passes through the west crossing, one at
+x = 510 um through the east crossing::
+
+   cut x (um)   10   50   90  130  150  170  190  230  270  310  350  390  430  470  490  510  530  570  610  650
+   nets        286  263  344  455  483 1159  519  446  427  418  356  343  330  407  474  936  461  370  249  101
+
+At three cuts the same nets are classed by what drives them through any
+chain of buffers and inverters (the rows add up to
+the totals)::
+
+   class                                  x=140  x=300  x=420     x=170  x=510
+   broadcast registers part_feat             72     73     72        73     77
+   broadcast registers part_wgt              72     76     75        75     75
+   broadcast registers part_rpl              10     10     10        10     10
+   partition outputs (res_data and others)   19     34     21        18     12
+   the go and fault-injection fan-out        44     45     45        45     47
+   register block (u_regs)                   21      0      0       191      0
+   merge (u_merge)                            1      3     30         3    326
+   checker and distributor registers         37     37     15        96      6
+   scan_en and scan_in                       13      9      7        30    111
+   gates without a register name            122    143     38       551    268
+   other top registers (configuration, reset, tile log)
+                                             48     10      5        67      4
+   total                                    459    440    318      1159    936
+
+The spine is 11.88 um high. Its horizontal layers hold about 330 tracks on
+M2, 247 on M4 and 185 on M6 before the rails, the straps, the clock trunk
+and the cells' own use of M2. Between the crossings (x = 190 to 490 um)
+324 to 519 nets cross each cut, of them about 160 the broadcast to the partitions. At the two
+crossings the count doubles, and what doubles it is the top's own logic
+piled there by the placer: the register block at the west crossing (191
+nets of u_regs registers, beside 551 from gates without a register name), the
+merge's store at the east (326 nets of u_merge registers, 97 of scan_en's
+tree). Those are the two places where R24's detailed router left its
+faults (3,346 east, 2,111 west). Of the gates whose nets cross x = 300 um,
+27 combine the distributor's u_dist.slot_busy and target_slots registers
+and stand between x = 280 and 310 um.
+
+What follows for the next placement: the broadcast alone takes about a
+fifth of the spine's raw tracks along its whole length, and the two blocks
+with the most registers, the merge's store (2,304 registers) and the
+register block, need more horizontal wiring where they stand than a 12 um
+strip carries. Spreading either block along its strip was tried (P13,
+P14) and lost more than it gained; it was not tried with the block spread
+over both arms of its crossing at once.
