@@ -2,27 +2,29 @@ Integration notes
 =================
 
 Elderberry-CONV is delivered as one hard block, conv_top, which holds
-eight copies of the hardened partition conv_part. The outline is 676.56 by
-338.28 um with partitions of 157.14 um. The partition has been rebuilt and
-signed off on that outline (runs R20 and F14), and the top has been routed
-on it (run R21 with 3,709 router faults left, run R24 from the current RTL
-with 5,465) but not yet through sign-off or hand-off. Sign-off run F17
-judged R21's routed top without its ECO: static drop 1.22% on VDD and
-1.45% on VSS, clock slew 51.0 ps at TT, mean clock arrival 618 ps (core)
-and 605 ps (control) at SS. Unless a figure names F14 or F17, the routed
-figures below are still those of the 670.08 by 335.04 um layout of runs R3
-and R4.
-A DMA feeds it features and weights and takes its results over three
-AXI4-Stream ports on the core clock, and software programs it over
-AXI4-Lite on the control clock. Ports, registers and stream formats are
-defined in Interface. These notes give what the SoC needs to place,
-connect, time, power and test the block.
+eight copies of the hardened partition conv_part. A DMA feeds it features
+and weights and takes its results over three AXI4-Stream ports on the core
+clock, and software programs it over AXI4-Lite on the control clock. Ports,
+registers and stream formats are defined in Interface. These notes give
+what the SoC needs to place, connect, time, power and test the block.
 
-The figures below come from the routed layouts of runs R3 (conv_part) and
-R4 (conv_top), their sign-off run F3 and the hand-off run H1 on those
-outputs. That layout is being rebuilt, so every figure must be taken again
-from the rebuilt views before tape-out. Timing figures rest on typical-only
-SRAM views and are estimates.
+The die of conv_top is 676.56 by 338.28 um. The partitions are 157.14 um
+square and stand in two rows of four. The south row (u_part0 to u_part3,
+R0) is placed at (6.48 + 168.912k, 5.94) um for k = 0 to 3, and the
+north row (u_part4 to u_part7) is mirrored about the x axis (MX) at
+(6.48 + 168.912(k - 4), 174.96) um for k = 4 to 7. This leaves channels
+of 11.772 um between the columns, the spine of 11.88 um between the rows
+and margins of 5.94 to 6.48 um at the die edges.
+
+The top's floorplan, pins, power grid and scan chains below are read from
+the routed database of run R24, the top routed from the current RTL with
+5,465 router faults left. R24 has not yet been through sign-off or
+hand-off. The partition's figures are those of run R20, signed off in runs
+F14 and F18. Hand-off views, Clocks, Timing,
+Open items and the top's drop and power still give older runs (H1, K3, V1
+and F3 on the 670.08 by 335.04 um layout of runs R3 and R4, and F17 on the
+top's first routing of this outline, R21), and each names its run. Timing
+figures rest on typical-only SRAM views and are estimates.
 
 Hand-off views
 --------------
@@ -73,13 +75,14 @@ Pins
 ----
 
 Signal pins are as wide as their layer's wire and reach 0.192 um in from
-the die edge: 0.032 um on M6 along the west and east edges and 0.024 um on
-M5 along the south and north edges, from commit dcf60be on (the layouts of
-R3 and R4 had 0.032 um pins on M5 too, and a 0.024 um wire ending on such a
-pin breaks the layer's rect-only rule). The same holds for conv_part's pins
-on M5. The spine runs east to west at y = 161.52 to 173.52 um.
+the die edge. They are 0.032 um wide on M6 along the west and east edges
+and 0.024 um wide on M5 along the south and north edges, as are the
+partition's own pins on M5, so a wire of the layer's width ends flush on
+its pin as the rect-only rule of both layers requires. The spine runs east
+to west at y = 163.08 to 174.96 um, and the stream pins are centred on it.
+The top has 506 signal pins.
 
-.. list-table:: Pins of conv_top (R4)
+.. list-table:: Pins of conv_top (R24)
    :header-rows: 1
 
    * - pins
@@ -88,30 +91,31 @@ on M5. The spine runs east to west at y = 161.52 to 173.52 um.
    * - clk, rst_n, axil_aresetn
      - west, M6
      - y = 2.000, 2.768, 3.536
-   * - axil\_*, irq, ctrl_phase
+   * - axil\_* (98), then irq and ctrl_phase
      - south, M5
-     - x = 1.98 to 30.49
+     - x = 1.98 to 30.49 at a 0.288 pitch
    * - feat\_* (67), then wgt\_* (67)
      - west, M6
-     - y = 116.05 to 218.19 at a 0.768 pitch, centred on the spine
+     - y = 117.71 to 219.86 at a 0.768 pitch, centred on the spine
    * - res\_* (68)
      - east, M6
-     - y = 141.39 to 192.85 at a 0.768 pitch
-   * - scan_en, scan_in[99:96], scan_out[99:96]
+     - y = 143.06 to 194.51 at a 0.768 pitch
+   * - scan_en, then scan_in[96 + i] and scan_out[96 + i] in turn
      - east, M6
-     - y = 11.98 to 18.13
+     - y = 11.98 to 18.13 at a 0.768 pitch
    * - scan_in[12k + 11:12k], partitions 0 and 4
      - west, M6
-     - y = 29.97 to 38.42 (k = 0) and 295.63 to 304.08 (k = 4)
+     - y = 29.97 to 38.42 (k = 0) and 298.90 to 307.34 (k = 4)
    * - scan_out[12k + 11:12k], partitions 3 and 7
      - east, M6
-     - y = 29.97 to 38.42 (k = 3) and 295.63 to 304.08 (k = 7)
-   * - scan_in of partitions 1 to 3 and 5 to 7, scan_out of partitions 0 to
-       2 and 4 to 6
+     - y = 29.97 to 38.42 (k = 3) and 298.90 to 307.34 (k = 7)
+   * - scan_out of partition k and scan_in of partition k + 1, for k = 0
+       to 2 and 4 to 6
      - south (k < 4) and north (k >= 4), M5
-     - 12 pins at a 0.432 pitch at the end of the channel west (scan_in) or
-       east (scan_out) of partition k, for example x = 167.82 to 172.57
-       for scan_in of partition 1
+     - 12 pins each at a 0.432 pitch in the channel between the two
+       partitions, x = 164.32 to 169.07 (scan_out) and 169.50 to 174.25
+       (scan_in) in the first channel and 168.912 um further east in each
+       following channel
 
 The scan pins stand at the ends of the channels beside their partitions,
 where the shift wires have room for buffers. This differs from
@@ -121,14 +125,29 @@ edge and scan_out on the east edge (see Open items).
 Abstract
 ~~~~~~~~
 
-The abstract of conv_top blocks the whole die, 0 to 670.08 by 0 to
-335.04 um, on every routing layer from M1 to M9 and on the threshold
-implant layers. No SoC wire may cross the block, and signal pins are
-reached only from outside the die edge. VDD and VSS have 62 pin shapes
-each, on the M9 straps.
+The view stage of the flow writes each level's abstract from its finished
+database with write_abstract_lef -bloat_occupied_layers, which covers the
+whole outline with an obstruction on every layer that the layout uses and
+keeps the signal and supply pins. The top's abstract of this outline will
+be written after finishing, so it is described here from the script and
+from R24's database. The partition's abstract of R20, written by the same
+stage, blocks 0 to 157.14 by 0 to 157.14 um on M1 to M6 and on the six
+threshold implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). R24 has
+shapes of its own on every layer from M1 to M9 (rails on M1 and M2, signal
+wires on M2 to M7, straps on M5 to M9), so the top's abstract is expected
+to block 0 to 676.56 by 0 to 338.28 um on M1 to M9 and on the implant
+layers. No SoC wire may cross the block, and signal pins are reached only
+from outside the die edge. VDD and VSS are pinned on their 63 M9 straps
+each.
 
 Clocks
 ------
+
+The figures of this section are still those of runs H1 and K3 on the
+layout of R3 and R4 and will be taken again from the sign-off run F18 and
+its hand-off. On this outline, run F17 read mean clock arrivals of 618 ps
+(core) and 605 ps (control) at SS and a clock slew of 51.0 ps at TT on R21
+before its ECO.
 
 The SoC supplies one clock on clk at the southwest corner, 1.1 GHz in
 operation and the 10 ns scan clock in shift mode. The block divides it by
@@ -196,13 +215,15 @@ Resets
 ------
 
 rst_n resets the core domain and axil_aresetn the control domain. Both are
-synchronous and active low. rst_n is sampled on core edges and axil_aresetn
-on control edges, which the block makes from clk, so clk must run while
-either is low. Each must be held low for at least 16 core cycles, which
-covers the 9 core cycles that the core reset needs to reach every flop and
-the 11 of the control reset (Specification, section Resets). The
-two may be asserted alone or together and released in either order. At
-power-up both are held low together with clk running.
+synchronous and active low. The pin register of rst_n is on core_clk, so
+rst_n is sampled on core edges. The pin register of axil_aresetn is on
+ctrl_clk (design review D4), so axil_aresetn is sampled on control edges
+like the other AXI4-Lite inputs. The block makes both clocks from clk, so
+clk must run while either reset is low. Each reset must be held low for at
+least 16 core cycles, which covers the 9 core cycles that the core reset
+needs to reach every flop and the 11 of the control reset (Specification,
+section Resets). The two may be asserted alone or together and released in
+either order. At power-up both are held low together with clk running.
 
 .. list-table::
    :header-rows: 1
@@ -274,23 +295,71 @@ against an interface's data direction keeps that interface's budget.
 
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF.
 
-In func mode the paths from scan_in and to scan_out have two cycles of clk.
+In func mode the paths from scan_in and to scan_out have two cycles of the
+capturing clock, and their hold check is moved back by one cycle.
 scan_in then reaches only scan inputs that no flop selects, and scan_out
-repeats a flop output that the SoC must read only in shift mode. scan_en is
+repeats a flop output that the SoC must read only in shift mode. The top's
+chain 96 starts on control clock flops (axil_aresetn's pin register
+first), so its path from scan_in[96] has two control cycles. scan_en is
 held constant in each mode and is never timed as data, so the tester changes
 it only while clk is stopped, between shift and capture.
 
 Power
 -----
 
-The block is fed from bumps on its own M8 and M9 mesh. M7 straps carry the
-supply down to the partitions' M6 pins, and the top's own cells in the
-channels and margins take it on M5 and M6 straps and M1 and M2 rails.
+The block is fed from bumps on its own M8 and M9 mesh. M7 straps run over
+the whole die and carry the supply down to the partitions' M6 pins and to
+the top's M5 and M6 straps. These straps and the M1 and M2 rails of the
+top's own cells lie only in the channels and margins.
+
+.. list-table:: Power grid of conv_top (R24)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each rail (um)
+     - extent
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.54
+     - rails of the rows in the channels and margins
+   * - M5
+     - north-south
+     - 0.12
+     - 5.4
+     - channels and margins
+   * - M6
+     - east-west
+     - 0.288
+     - 5.4
+     - channels and margins
+   * - M7
+     - north-south
+     - 0.544
+     - 10.8
+     - whole die, 63 straps a rail
+   * - M8
+     - east-west
+     - 1.6
+     - 10.8
+     - whole die, 31 VDD and 32 VSS straps
+   * - M9
+     - north-south
+     - 1.6
+     - 10.8
+     - whole die, 63 straps a rail, the supply pins
+
+Inside the partition (R20) the supply enters on 91 VDD and 87 VSS pin
+shapes on M6 and spreads over M5 and M6 straps at a 5.4 um pitch to the M1
+and M2 rails. The memories have M5 straps of their own at a 1.08 um pitch.
 
 The static drop limit is 3% of 0.63 V, shared between the levels because
-their drops add: 1% (6.3 mV) for the partition from its M6 pins to its
-cells and 2% (12.6 mV) for the top from the bumps to the partition pins
-and its own cells.
+their drops add. The partition has 1% (6.3 mV) from its M6 pins to its
+cells, and the top 2% (12.6 mV) from the bumps to the partition pins and
+its own cells. The top's figures below are from older runs and will be
+replaced by those of the sign-off run F18.
 
 .. list-table:: Static IR drop at the workload's power
    :header-rows: 1
@@ -304,23 +373,31 @@ and its own cells.
      - 1%
      - 0.933%
      - 0.868%
-     - F14 (on R20)
+     - F14 and F18 (on R20)
    * - conv_top
      - 2%
      - 1.16%
      - 1.43%
-     - F3 (on R4)
+     - F3 (on R4, the old layout)
+   * - conv_top
+     - 2%
+     - 1.22%
+     - 1.45%
+     - F17 (on R21 before its ECO)
 
-At TT the workload takes 69.2 mW in each partition (F14) and 10.7 mW in
-the top's own cells (F3), about 564 mW in all. Each SRAM is taken at 2 mW, so
-this is an estimate.
+At TT the workload takes 69.24 mW in each partition (F18 on R20, as in
+F14), and the top's own cells took 10.7 mW in run F3 on R4, about 564 mW
+in all. The memories' power is only what their Liberty views and the
+sign-off's figure of 2 mW a memory give, so these figures are estimates.
 
 Bumps of each rail stand on a 40 um grid with 16 um pads, VDD from
-(15, 10) um and VSS offset by half a pitch from (35, 30) um, 136 VDD and
-128 VSS bumps over the die. Each bump feeds its rail's M9 straps under the
-pad at three points across it, 528 feed points a rail. The points are
-listed in signoff/conv_top.sources.toml, which ``make sources`` writes
-from the top's grid, and the top's drop above was computed with them.
+(15, 10) um and VSS offset by half a pitch from (35, 30) um. This gives
+153 VDD and 128 VSS bumps over the die. Each bump feeds every M9 strap of
+its rail that passes under its pad, at three points 6 um apart along the
+strap, which makes 594 feed points for VDD and 528 for VSS. The points
+are listed in signoff/conv_top.sources.toml, which ``make sources`` writes
+from the top's grid and the sign-off's drop analysis of the top reads.
+``make check-sources`` wrote the same list from R24's grid.
 
 Scan
 ----
@@ -328,28 +405,39 @@ Scan
 The block has 100 chains, all shifted by scan_clk on clk at 10 ns
 (100 MHz) with scan_en at 1. Chain i of partition k runs from
 scan_in[12k + i] to scan_out[12k + i], and the top's own chains use bits
-96 to 99. The scan flop has only an inverted output, so a chain of odd
-length inverts the data it shifts.
+96 to 99. The scan flop has only an inverted output and no inverter stands
+between two flops of a chain, so a chain of odd length inverts the data it
+shifts.
 
-.. list-table:: Chain lengths (R3, R4)
+.. list-table:: Chain lengths (R20, R24)
    :header-rows: 1
 
    * - chains
      - flops
-   * - partition chains 2, 5, 8 and 11 (bits 12k + 2, 5, 8, 11)
-     - 1,207 each, inverting
-   * - the other 8 chains of each partition
-     - 1,206 each
-   * - top chain 96
+   * - partition chains 0 to 10 (bits 12k to 12k + 10)
+     - 1,211 each, inverting
+   * - partition chain 11 (bit 12k + 11)
+     - 1,212
+   * - top chains 96 to 98
+     - 1,438 each
+   * - top chain 99
      - 1,439, inverting
-   * - top chains 97 to 99
-     - 1,440 each
 
-Every chain of the routed netlists shifted in simulation (run S5), 96
-partition chains and the top's 4.
+These lengths were traced from scan_in to scan_out in R20's finished
+database and R24's routed database and agree with the stitching stage's
+reports. The block holds 122,017 scan flops, 14,533 in each partition and
+5,753 in the top, and a full load takes 1,439 shift cycles (14.39 us).
+
+Run S5 shifted every chain of the routed netlists of R3 and R4 in
+simulation (96 partition chains and the top's 4). The chains of R20 and
+R24 are shifted in the sign-off run F18.
 
 Timing
 ------
+
+The timing figures of this section are still those of runs V1, H1 and K3
+on the layout of R3 and R4 and will be taken again from the sign-off run
+F18 and its hand-off.
 
 Sign-off times both modes at SS and FF with extracted parasitics, a late
 derate of 1.092 on cells (5% OCV and 4% aging) and 0.95 early, 1.05 and
@@ -508,6 +596,10 @@ ps here against -0.6 ps in F3).
 
 Open items
 ----------
+
+The items and figures below are still those of the runs named in each
+row, made before the current outline, and will be taken again from the
+sign-off run F18 and its hand-off.
 
 Each item stands in the project's list of open items or was found by run
 H1 or V1, and each changes what the SoC receives.
