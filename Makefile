@@ -183,10 +183,14 @@ route-top: groute-top
 	@$(STAGE) $(TOP)/route "flow/droute_top.tcl $(SESSION) $(TOP)/groute.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(ROUTE_THREADS)" \
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute_top.tcl
 
+# The top's ECO repair is off, so the routed database goes to finishing as it is. On R24 the ECO's detailed routing
+# stopped in its third round with DRT-1231, a pin of an unchanged scan flop (u_check.tile_spine[97]_reg/SE) left
+# without an access point (run F18). TOP_ECO_REPAIR=1 turns it on again.
+TOP_ECO_REPAIR ?= 0
 eco-top: route-top
 	@$(STAGE) $(TOP)/eco "flow/spef.tcl flow/eco_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" \
 	  "$(TOP_ENV) $(ROUTE_THREADS)" sh -c 'env $(TOP_ENV) SPEF_DB=route $(OPENROAD) flow/spef.tcl && \
-	    env $(TOP_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_top.tcl'
+	    env $(TOP_ENV) THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD) flow/eco_top.tcl'
 
 finish-top: eco-top
 	@$(STAGE) $(TOP)/finish "flow/slew_twins_top.tcl flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" \

@@ -34,6 +34,11 @@ proc report_slack {path title} {
 file delete $reports/eco_slack.rpt
 report_slack $reports/eco_slack.rpt "before the ECO"
 
+if {!$::env(ECO_REPAIR)} {
+  file copy -force $out/route.odb $out/eco.odb
+  exit
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
