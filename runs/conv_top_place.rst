@@ -347,3 +347,39 @@ to u_dist.sched_col, -56.7 ps), and its hold at SS after global routing
 is -10.8 ps (R23: +10.0 ps). The overflow of runs that differ only in
 placement moved by about 15% either way (P19, P20), so P20's 10,527 is
 not read as a change. The flow keeps P20's hold of the skid register.
+
+Run P21: the crossings held to a lower density
+----------------------------------------------
+
+Run N1 (runs/conv_top_route.rst) found the net count across the spine
+doubled at the west and east crossings, where the register block and the
+merge's store stand at about 0.4 of the free area within 40 um (0.12 at the
+middle crossing, from R24's placement). P21 placed the top again from
+R24's partition views with a partial placement blockage of 25% over each
+of the two crossings and 40 um around it during global placement only
+(the placer took it as 57,600 filler instances, 2,504 um2), then ran the
+tree and the global router (`make groute-top`, 8 threads on four cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - M2
+     - setup WNS after repair (ps)
+     - endpoints
+   * - R24 (R23's groute)
+     - 9,701
+     - 3,791
+     - -64.2
+     -
+   * - P21
+     - 22,448
+     - 11,770
+     - -291.7
+     - 967
+
+The logic left the crossings for the spine's arms beyond the windows, and
+the overflow followed it there (3,715 horizontal at x = 200 to 250 um and
+3,128 at x = 150 to 200 um) while the nets grew. This is the result of
+P12's lower density again, now local. The trial script was not committed.

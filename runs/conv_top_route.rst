@@ -506,9 +506,44 @@ session. The flow's own timing of the routed database before the repair
 
 The repair added or resized 1,286 cells and routed 2,348 nets again. Track
 assignment took 110,114 wires, the touched nets alone, and the first round
-of detailed routing stood at 89,274 violations at 80%. The stage had not
-ended at the last landing, and a stop ends it, so R24 has no ECO database
-yet.
+of detailed routing stood at 89,274 violations at 80%. That run was
+stopped.
+
+The ECO ran again, whole, as the first stage of sign-off run F18 (commit
+8823c79, runs/signoff.rst). Its repair, on the extracted parasitics of the
+routed database, went as before::
+
+   RSZ-0034 Found 915 slew violations.  RSZ-0038 Inserted 1015 buffers in 819 nets.
+   repair_timing -setup:   0* |  -76.174 |  -21309.1 | ... | 192 | u_dist.skid_count\[1\]_reg/D
+                        final |    0.319 |  -17970.4 | ... |   0 | res_tdata\[54\]_reg/D
+   repair_timing -hold:    2.219 ps -> 15.030 ps, 8 hold buffers
+   ECO: 1286 cells added or resized;  2348 nets ... routed again
+
+The incremental global routing took 50 minutes on one thread. Detailed
+routing then ended its rounds with 119,196 and 38,168 violations and
+stopped in the third::
+
+   [ERROR DRT-1231] Pin u_check.tile_spine\[97\]_reg/SE does not have access point
+   Error: eco_top.tcl, 149 DRT-1231
+
+The flop is not one the ECO changed. It stands in the spine at (606.42,
+164.70) um, among the checker's registers, and its scan enable net
+(net16051, driven by fanout16060) kept its wires, so the ECO cleared its
+global-route guides as it does for every net it keeps (commit f30923e).
+Three slew buffers that the ECO added (load_slew22089, 22090 and 22092)
+stand within 3 um of it. The likely mechanism is that the router ripped
+up the kept net around a violation in its third round and, without a
+guide, had no access point for the pin; this was not proved. Run R24e
+repeated the ECO in a scratch folder and wrote the database just before
+detailed routing, so that the error can be reproduced from it without the
+50 minutes of global routing. In that database net16051 keeps its wire
+and has no guide (22 guides in the routed database). R24e was stopped in
+the first round of detailed routing to free cores for sign-off, so the
+error has not been reproduced yet.
+
+Because of it, the top's ECO repair is off for now (TOP_ECO_REPAIR=0 in
+the Makefile, commit b6fb442), and sign-off run F20 judged R24's routed
+database as it is, finished with SLVT twins only.
 
 The spine's nets by cut (run N1)
 --------------------------------
