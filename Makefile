@@ -311,7 +311,9 @@ signoff-part: views-part
 	@mkdir -p $(STATUS)
 	signoff run signoff/conv_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/conv_part; echo $$? > $(STATUS)/conv_part
 
-signoff-top: views-top check-sources
+# The top's sign-off run reads the partition's report for its levels check, so it starts after the partition's run.
+# Run F20 started both together, and the top read the partition's folder while that run had emptied it.
+signoff-top: views-top check-sources signoff-part
 	@mkdir -p $(STATUS)
 	signoff run signoff/conv_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/conv_top; echo $$? > $(STATUS)/conv_top
 
