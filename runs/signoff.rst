@@ -733,3 +733,90 @@ res_tvalid_reg; sign-off reads -58.1 ps there, and the difference was not
 traced. The pending row conv_top:rtl (F3's 197 unmatched registers) has
 been removed: every register of R21's routed top matched the RTL. DRC,
 power, gatesim and the function checks were not run.
+
+The landed commit through make signoff (F18 to F21)
+---------------------------------------------------
+
+Run F18 is ``make signoff`` in a clean clone of commit 8823c79, whose
+build folder held R24's stages (every stage up to the top's routing was up
+to date by its stamp, so the partition and the top's routing were not
+redone). The partition's sign-off passed (29 checks, the same figures as
+F14). The top's ECO stopped in its detailed routing with DRT-1231
+(runs/conv_top_route.rst), so F18 built no top view and ran no top
+sign-off.
+
+Run F20 is ``make signoff`` at commit b6fb442, which turns the top's ECO
+repair off (TOP_ECO_REPAIR=0), in the same build folder. The top's
+finishing swapped slow drivers to SLVT twins on R24's routed database as
+it is. Both levels were judged:
+
+.. code-block:: text
+
+   SIGNOFF PASS conv_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN conv_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+                electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+   conv_top, open items:
+   fail setup/func/SS   -0.10649 ns, res_tready to res_tvalid_reg/D; 97 of 14159 endpoints miss, by 1.765 ns in all
+   fail setup/func/TT   -0.010114 ns, res_tready to res_tvalid_reg/D; 1 of 14159 endpoints miss
+   fail hold/func/TT    -0.012805 ns, u_merge.fifo[1][37]_reg/QN to u_merge.fifo[13][10]_reg/SI; 11 endpoints
+   fail hold/func/FF    -0.033586 ns, core_pin_rst_n_reg/QN to u_clkrst.core_tree_n_reg/D; 105 endpoints
+   fail port_skew/func/SS/core_clk  0.072013 ns (at most 0.04545), ctrl_phase_reg/CLK; 2 of 211
+   fail slew/func/TT    144.92 ps (at most 60), cfg_fault[15]_reg/CLK; 21 of 5753 pins over
+   fail slew/func/SS    291 pins over; worst place12695/A 0.2673 ns (at most 0.15)
+   fail shorts          1620 shorts (router_violations 5556)
+   fail lvs shorts      114 shorts: VDD to VSS to _00058_ to _00062_, ...
+   drc                  741 markers in 14 rules that stock blocks keep, on 463 of 2312 windows
+   fail levels/conv_part  no run of its own has judged this GDS
+   error record         runs/signoff.csv has no row for conv_top
+
+   passed at the top: lock, design, size, structure, crossings, rtl, bench, coverage,
+   placement, equiv, parasitics, corners, grid, power, macros, ir (1.29%), gatesim (24 of 24),
+   mutants (29 of 30, 19 of 20 control), sdc, constrained, exceptions, goals
+
+The levels item is a fault of the make target, not of the layout. The
+partition's and the top's sign-off runs went side by side, and the top's
+levels check read build/signoff/conv_part at the start of its run, while
+the partition's run had emptied that folder. ``signoff run
+signoff/conv_top.toml --only levels`` afterwards passed its conv_part item
+and failed only on the stale pending row conv_top:levels. The target now
+starts the top's run after the partition's (commit ff7b50c), and the row
+is removed.
+
+F20's figures against F17 (R21 routed, RTL before design review D4, no
+ECO): setup at SS from -175.2 to -106.5 ps, hold at FF from -71.2 to
+-33.6 ps, LVS shorts from 134 to 114, slew pins at SS from 268 to 291.
+The clock slew at TT rose from 51.0 to 144.9 ps, on 21 clock pins of the
+configuration registers (cfg_fault[15]_reg and others); its cause was not
+traced.
+
+The project's own checks in F20 (``make checks-layout`` after both runs):
+
+.. code-block:: text
+
+   clock_layers conv_part off_trunk_runs 0 limit 0 (10 runs over 25 um, trunk M5/M6) PASS
+   clock_layers conv_top off_trunk_runs 4 limit 0 (62 runs over 25 um, trunk M6/M7) FAIL
+   partition_utilization_pct 54.1 target 53 band 53 to 60 PASS
+   top_channel_um widest 11.880 narrowest 5.940 limit 12 PASS
+   slvt_share_pct conv_part 2.5, conv_top 8.3, hierarchy 2.8, limit 32 PASS
+   flat_timing func SS  setup_wns_ps -110.2 setup_tns_ps -3229.9 hold_wns_ps 2.2 FAIL
+   flat_timing shift SS setup_wns_ps 5970.0 hold_wns_ps 23.4 PASS
+   flat_timing func FF  setup_wns_ps 31.7 hold_wns_ps -33.6 hold_tns_ps -636.2 FAIL
+   flat_timing shift FF setup_wns_ps 6299.5 hold_wns_ps -33.6 hold_tns_ps -33.6 FAIL
+   clock_insertion_ps ctrl_clk 749.9 limit 700 skew_ps 157.6 limit 100 (late latency 592.2 to 749.9, 624 sinks) FAIL
+   clock_insertion_ps core_clk 771.7 limit 600 skew_ps 163.9 limit 100 (late latency 607.8 to 771.7, 121465 sinks) FAIL
+
+Against K3 on the old layout, the flat core clock came down from 997.5 to
+771.7 ps and its skew from 514.4 to 163.9 ps; the control clock from 834.2
+to 749.9 ps, with its skew up from 133.8 to 157.6 ps.
+
+The scan shift simulations (12 partition chains, longest 1,212 flops; 100
+chains of the top, longest 1,439) and the four-state run (20 of 20)
+passed. The off-trunk top clock wires are net16218 on M5 (100.9 um up the
+west channel at x = 163.74 um, its other runs on M6 along the south
+margin), clonenet_1_clk_control_return
+on M3 (38.6 um), clknet_leaf_28_clk_control_return_regs on M3 (31.2 um)
+and clkbuf_return_0_net on M5 (26.4 um).
+
+Run F19 is ``signoff run signoff/conv_part.toml --release`` on the same
+build: SIGNOFF PASS, 29 checks. Run F21 is the same for conv_top.

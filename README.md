@@ -12,72 +12,76 @@ checker.
 
 ![conv_top after detailed routing in run R24: eight partitions, top logic in the spine and channels, piled at the two channel crossings](runs/conv_top_r24.png)
 
-The partition `conv_part` is signed off: SIGNOFF PASS in run F14 on run
-R20's layout (commit f3412e9; 28 checks passed, among them setup and hold
-at every corner in both modes, the clock checks, static drop 0.933%,
-equivalence with the RTL, the gate-level bench, mutants, DRC, LVS and
-routing with no marker). Its pins are as wide as their layer's wire
-(commit dcf60be), which the top needs; R14 to R20 rebuilt it for that from
-an empty build folder, with a second hold round after the ECO and SLVT
-twins on setup paths in the finishing stage. The earlier pass, F9, was on
-run R11b's layout with 32 nm pins.
+## Release 1.0
 
-The design as a whole is not signed off, and release 1.0 has not been cut.
-Run R24 routed the top from the landed RTL (commit fe6d703, after the fix
-of design review D4, which samples axil_aresetn on control edges): 5,465
-router faults after 13 rounds, 3,346 of them at the east and 2,111 at the
-west crossing of a vertical channel and the spine, where global routing
-overflows (9,701). Its ECO stage was still running at the last landing.
-The top's ECO stage had three faults, each found on R21's routed database
-and fixed (runs/conv_top_route.rst): the swap to the partitions' routing
-copy crashed the timer, the detailed router routed every net that kept a
-global-route guide again, and the extraction for the repair rewrote the
-wires that the router then read. Sign-off run F17 judged R21's routed top
-(the RTL before D4, no ECO) on the layout, logic and timing checks: grid,
-placement, structure, macros and static drop pass (1.22% on VDD, 1.45% on
-VSS), while LVS finds 134 shorts, routing the router's faults, setup
-misses by 175.2 ps at SS and hold by 71.2 ps at FF. LVS joins VDD and
-VSS through two signal nets (_00109_ and _00118_) while the grid check
-passes, so that short runs through the router's faults, not the grid. Every
-miss is listed in `signoff/pending` and below. The RTL is frozen at the
-commit named under RTL freeze.
+Release 1.0 is cut from run F20, `make signoff` in a clean checkout of
+commit b6fb442. Every figure below comes from F20 unless the table names
+another run, and runs/signoff.rst records it. The later commits change
+only records, documents, signoff/pending and the order of the two sign-off
+runs in `make signoff`, so no stage of the build changes.
+
+- **conv_part is signed off**: SIGNOFF PASS in F20 on run R20's layout (29
+  checks, among them setup and hold at every corner in both modes, the
+  clock checks, static drop 0.933%, equivalence with the RTL, the
+  gate-level bench, mutants, DRC, LVS and routing with no marker), and
+  SIGNOFF PASS with the release bars (`signoff run --release`, run F19).
+- **conv_top is not signed off**: SIGNOFF OPEN in F20 on run R24's routed
+  top. The router left 5,556 violations with 1,620 shorts at the two
+  crossings of the vertical channels with the spine, where the top's own
+  logic is piled and about 500 horizontal tracks must carry twice as many
+  nets (runs/conv_top_route.rst, run N1). LVS finds 114 shorts, VDD to VSS
+  among them through those router shorts, and DRC 741 markers at the same
+  places. Setup misses by 106.5 ps at SS on the result port's ready and
+  hold by 33.6 ps at FF on the core reset's pin register. The top's ECO
+  repaired both on the routed parasitics, but its detailed routing stopped
+  with DRT-1231 (run F18), so its repair is off in this release and the
+  routed database goes to finishing as it is. The release verdict of the
+  top (run F21) is in runs/signoff.rst.
+- The project's own checks in F20: the partition's clock wires, the
+  floorplan figures, the SLVT share, the scan shift of every chain of both
+  levels and the four-state run pass; flat timing, flat clock insertion
+  and skew, and the top's clock wire layers miss.
+
+Every miss is listed in `signoff/pending` with its figure, its cause and
+the attempts made, and below.
 
 ## Targets
 
-Figures come from the runs named, which runs/runs.rst describes. Partition
-timing is sign-off's (extracted parasitics, each corner in its own session)
-unless marked as the flow's own. Every timing figure rests on typical-only
-SRAM views, so it is an estimate.
+Partition and top timing is sign-off's (extracted parasitics, each corner
+in its own session, the grade's derates). Every timing figure rests on
+typical-only SRAM views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F14 |
-| hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F14 |
-| setup and hold, conv_top | met at SS and FF | sign-off on R21's routed top without ECO (RTL and constraints before D4 and commit e6c36c0): setup -175.2 ps SS (scan_in[96] to a ctrl_clk chain head), -112.6 ps at ctrl_pin_rst_n_reg, -58.1 ps at res_tvalid_reg; hold -0.45 ps SS, -71.2 ps FF (229 endpoints); at global routing of the landed RTL (R23): setup -64.2 ps SS (TNS -524.2), hold +10.0 ps SS and +9.4 ps FF, shift +10.1 and +10.0 ps; with the skid register held beside the result pins (P20, commit 81b08fb) -57.1 ps, the weight broadcast and the distributor's scheduler | F17, R23, P20 |
-| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -188.0 ps, hold -128.4; func FF setup +31.1, hold -333.1; shift SS hold -36.7, shift FF hold -68.0 | K3 |
-| DRC, routing and LVS, conv_top | none beyond a stock block; no short | 5,465 router faults after 13 rounds from the landed RTL (R24; R21: 3,709), 3,346 at the east and 2,111 at the west channel crossing, 2,011 shorts (867 on M2, 452 on M6), 256 with a supply net; global-route overflow 9,701 (R23); LVS on R21: 134 shorts, VDD to VSS joined through signal nets shorted to both (F17); DRC not run on a new top (F3: 4,239 markers) | R24, F17, F3 |
-| other checks, conv_top | pass | on R21's routed top: grid, placement, structure and macros pass, static drop 1.22% VDD and 1.45% VSS (limit 2%), clock slew 51.0 ps at TT, port registers up to 60.8 ps from the mean at SS (limit 45.5, 3 of 212), 268 pins over the slew limit at SS (F17); gatesim, crossings, power, corners, parasitics and sdc last passed on F3 | F17, F3 |
-| throughput at 32 channels | at most 33 cycles a group | 33.0 | B2 |
+| setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F20 |
+| hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F20 |
+| setup, conv_top | met at every corner | func SS -106.5 ps (res_tready to res_tvalid_reg, 97 endpoints, TNS -1,765 ps), TT -10.1 ps, FF +46.2 ps; shift met (+5,701 ps at SS) | F20 |
+| hold, conv_top | met at every corner | SS +2.2 ps; TT -12.8 ps (11 endpoints); FF -33.6 ps (105 endpoints, core_pin_rst_n_reg to u_clkrst.core_tree_n_reg); the same in shift mode | F20 |
+| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -110.2 ps (TNS -3,229.9), hold +2.2 ps; func FF setup +31.7 ps, hold -33.6 ps (TNS -636.2); shift SS met (hold +23.4 ps); shift FF hold -33.6 ps | F20 |
+| routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | 5,556 router violations, 1,620 shorts; 741 DRC markers in 14 rules that stock blocks keep, on 463 of 2,312 windows; LVS 114 shorts, VDD to VSS among them; global-route overflow 9,701 (R23) | F20 |
+| other checks, conv_top | pass | lock, design, size, structure, crossings, rtl, bench, coverage, placement, equiv, parasitics, corners, grid, power, macros, gatesim (24 of 24), sdc, constrained, exceptions and goals pass; static drop 1.29% (limit 2%) | F20 |
+| clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 771.7 ps, control clock 749.9 ps; partition alone 206.6 ps mean from its pin | F20 |
+| clock skew, flat at SS | 100 ps across the hierarchy | core clock 163.9 ps, control clock 157.6 ps; partition alone 71.6 ps (its 60 ps share in the specification); partition port registers 24.2 ps from the mean | F20 |
+| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | port registers up to 72.0 ps at SS (2 of 211: ctrl_phase_reg and one more), 108.2 ps at TT, 134.9 ps at FF; clock slew 144.9 ps at TT on 21 of 5,753 pins (cfg_fault[15]_reg) | F20 |
+| slew and capacitance | within the limits | conv_part: 0 pins over, worst 148.5 ps at SS; conv_top: 291 pins over at SS, worst 267.3 ps | F20 |
+| clock slew, conv_part | 60 ps at TT | 44.8 ps | F20 |
+| clock wires over 25 um on trunk layers | every one | conv_part 0 of 10 off M5 and M6; conv_top 4 of 62 off M6 and M7 (up to 100.9 um on M5) | F20 |
+| static IR drop | 1% partition, 2% top | conv_part 0.933%; conv_top 1.29% | F20 |
+| throughput at 32 channels | at most 33 cycles a group | 33.0 (19.7 at 16 channels) | F20 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
-| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases at both levels with axil_aresetn driven on control edges; lines and branches 100% | B3 |
-| mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | M4 |
-| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F14 |
-| gate-level bench, conv_part | all runs pass | 24 of 24 on the synthesised and the final netlist | F14 |
-| netlist against RTL, conv_part | equal | equal: 53 of 53 outputs, 663 of 663 memory inputs, 14,533 of 14,533 registers' next states, clocks and resets proved | F14 |
-| LVS, structure, grid, placement, macros, power, corners, parasitics, crossings, sdc, conv_part | pass | pass, SIGNOFF PASS | F14 |
-| DRC and routing, conv_part | none beyond a stock block | 0 router violations, 0 DRC markers | F14 |
-| static IR drop, conv_part | 1% | 0.933% (F7: 5.51% on the rail under the pin edge, whose row is now dropped) | F14 |
-| slew and capacitance, conv_part | within the limits | 0 pins over, worst 148.5 ps at SS (F8: 2 pins, swapped to SLVT in the finishing stage) | F14 |
-| clock slew, conv_part | 60 ps at TT | 44.8 ps | F14 |
-| clock insertion | 600 ps (700 through the divider) | 997.5 ps core clock, 834.2 ps control clock, flat at SS on the F3 layout; partition alone now 206.6 ps mean from its pin at SS (F14, was 324.2 in F4); redesigned top about 375 ps to the partition pins on placement parasitics (T11) | K3, F14, T11 |
-| clock skew | 100 ps across the hierarchy | 514.4 ps core clock, 133.8 ps control clock, flat at SS on the F3 layout; partition alone 71.6 ps against its 60 ps share in the specification (F9: 60.2), port registers 24.2 ps from the mean (F14); top port registers 62.6 ps (limit 45.5, F3) | K3, F3, F14 |
-| clock wires over 25 um on trunk layers | every one | conv_part 0 of 20 off (K4, R9 layout), conv_top 11 of 85 off (K2, F3 layout) | K4, K2 |
-| SLVT share | at most 32% of cells | 0.7% conv_part, 1.4% top, 0.7% in all (routed) | K2 |
-| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | K2 |
-| scan chains | at most 1,500 flops, each shifts | 12 of 1,206 or 1,207 a partition, 4 of 1,439 or 1,440 at the top; routed netlists: 12 of 12 partition chains, 100 of 100 at the top | S5 |
-| four-state run after reset | no control output unknown | 20 of 20 checks pass; a 5-cycle reset fails as it should | X3 |
-| cells | 69,256 a partition, 19,725 of the top's own, 573,773 in all at synthesis; about 746,000 in all after layout (S6) | 84,152 a partition after routing, 24,709 of the top's own at placement, 697,925 in all | S6, F2, R4 |
-| die | 2:1 rectangle, at most 234,100 um2 (partition 25,300) | 676.56 x 338.28 um (228,866 um2), partition 157.14 um square (24,693 um2), starting utilization 52.87%; R7 at 156.87 um read 53.05% | R7, R9 |
+| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases at both levels; lines and branches 100% | F20 |
+| mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | F20 |
+| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | F20 |
+| gate-level bench | all runs pass | 24 of 24 at each level | F20 |
+| netlist against RTL | equal | equal at both levels (equiv and rtl pass) | F20 |
+| SLVT share | at most 32% of cells | 2.5% conv_part, 8.3% conv_top, 2.8% over the hierarchy | F20 |
+| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | F20 |
+| partition utilization at global placement | 53% | 54.1% (check band 53 to 60) | F20 |
+| scan chains | at most 1,500 flops, each shifts | 12 a partition (1,211 or 1,212 flops), 4 at the top (1,438 or 1,439); the routed netlists shift through 12 of 12 and 100 of 100 chains | F20 |
+| four-state run after reset | no control output unknown | 20 of 20 checks pass | F20 |
+| cells | corrected plan: 69,256 a partition, 19,725 of the top's own, 573,773 in all at synthesis (S6) | 82,054 a partition and 30,902 at the top after routing, 687,334 over the hierarchy | F20 |
+| die | 2:1 rectangle, at most 234,100 um2 (partition 25,300) | 676.56 x 338.28 um (228,866 um2), partition 157.14 um square (24,693 um2) | F20 |
+| power at TT, workload | estimate | 69.2 mW a partition, 21.9 mW the top's own cells, about 575 mW in all (each SRAM taken at 2 mW) | F20 |
 
 ## RTL freeze
 
@@ -124,11 +128,15 @@ numpy, pytest and docutils.
   views, runs the sign-off command on each level and then the project's own
   checks. The partition's sign-off run and the scan shift simulations of
   both levels and the four-state run (`make sims`) go alongside the top's
-  build; the clock-layer report, floorplan figures, SLVT share, flat timing
+  build, and the top's sign-off run starts when the partition's has
+  ended, since its levels check reads the partition's report. The
+  clock-layer report, floorplan figures, SLVT share, flat timing
   across the hierarchy at SS and FF in both modes, and clock insertion and
   skew (`make checks-layout`) follow both sign-off runs. Each part's exit
   status is kept in build/signoff/status, and the target fails at the end
-  if any part missed. It takes hours.
+  if any part missed. From an empty build folder it routes both levels
+  in full, which takes hours at each (R24's routing of the top alone took
+  12,514 s). Each stage is skipped while its inputs are unchanged.
 - `make handoff` collects GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, both sign-off reports, the clock-layer report of
   each level and the aging-derated timing of each level and flat at SS and
@@ -139,7 +147,10 @@ numpy, pytest and docutils.
   SS and FF, then routing again, and a second hold round
   (flow/eco_hold.tcl) that adds hold cells on that routed database and
   routes again only their nets. The top's ECO (flow/eco_top.tcl) routes
-  again only the nets of the cells that it adds, resizes or moves. The
+  again only the nets of the cells that it adds, resizes or moves. Its
+  repair is off (TOP_ECO_REPAIR=0 in the Makefile), since its detailed
+  routing stopped with DRT-1231 in run F18; the top's routed database then
+  goes to finishing as it is. The
   finishing stage swaps the drivers of any pin still over the slew limit
   to their SLVT twins, which changes no wire (flow/slew_twins.tcl).
 - runs/signoff.csv holds the figures that `signoff run --record` wrote in
@@ -149,6 +160,10 @@ numpy, pytest and docutils.
   content of its inputs or its settings change, not their dates. The flow's
   settings for each level (placement density, global-route derating, the
   router's rounds, the corners for repair) are in the Makefile.
+- `make cuts-top` counts the top's signal nets across each vertical cut of
+  the spine in one stage's database (flow/spine_cuts.tcl, CUTS_STAGE,
+  default groute) and classes them by the register, port or partition pin
+  that drives them.
 - `make sources` writes the bump feed points of the top's drop analysis
   (signoff/conv_top.sources.toml) from the top's power grid, and
   `make check-sources` compares them.
