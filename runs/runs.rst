@@ -780,3 +780,63 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      -
      - exit 0 in 1,074 s
      -
+   * - N1
+     - conv_top
+     - census of the top's nets across each vertical cut of the spine on R24's global routing (flow/spine_cuts.tcl)
+     -
+     -
+     -
+     - 9,701 (R23)
+     -
+     - 324 to 519 nets a cut between the crossings, about 160 of them the broadcast; 1,159 and 936 at the west and east crossings
+     - conv_top_route.rst
+   * - P21
+     - conv_top
+     - global placement with the west and east crossings held to 25% density within 40 um, tree and global routing
+     - -291.7 (after repair)
+     -
+     -
+     - 22,448
+     -
+     - rejected; the logic moved to the spine's arms and the overflow with it
+     - conv_top_place.rst
+   * - F18
+     - both
+     - make signoff in a clean clone of 8823c79 on R24's routed stages
+     - conv_part met
+     -
+     - conv_part met
+     -
+     - conv_part 0
+     - conv_part SIGNOFF PASS; the top's ECO repaired setup to +0.3 ps and hold to +15.0 ps, then its router stopped with DRT-1231 in its third round, so no top view was built
+     - signoff.rst, conv_top_route.rst
+   * - R24e
+     - conv_top
+     - F18's ECO again in a scratch folder, database written before detailed routing
+     -
+     -
+     -
+     -
+     -
+     - stopped in the router's first round to free cores; net16051 (the failing pin's net) kept its wire without a guide
+     - conv_top_route.rst
+   * - F19
+     - conv_part
+     - signoff run --release on F18's build
+     - +11.0 SS
+     -
+     - +12.5 FF
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks
+     - signoff.rst
+   * - F20
+     - both
+     - make signoff in a clean clone of b6fb442 (top ECO repair off) on R24's routed stages; release 1.0
+     - conv_top -106.5 SS; flat -110.2 SS
+     - conv_top -1,765; flat -3,229.9
+     - conv_top -33.6 FF (105 endpoints), -12.8 TT
+     -
+     - conv_top 741 markers; 5,556 router violations, 1,620 shorts; LVS 114 shorts
+     - conv_part SIGNOFF PASS; conv_top SIGNOFF OPEN; drop 1.29%; flat insertion 771.7 ps core, 749.9 ps control, skew 163.9 and 157.6 ps; top clock wires 4 of 62 off the trunk layers
+     - signoff.rst
