@@ -401,6 +401,10 @@ control reset may last one core cycle longer than the core reset.
        in 2 of 522 cycles); with 6 it now passes, where run X1 failed,
        because the control reset rises one core cycle later
 
-Mutants were not run on the new bench. The new check cannot see a blocking
+Sign-off run F20 ran the mutants on the new bench at both levels, with
+the same draw and the same survivors as before: conv_part 28 of 30 and 16
+of 20 control (17, 24, 90, 94, 107 and 108 survive, 93 set aside),
+conv_top 29 of 30 and 19 of 20 control (7 and 93 survive, 15 set aside,
+92 and 105 proved equivalent by the sign-off command). The new check cannot see a blocking
 change in the same time step just before a control edge, since the
 simulator's order there is undefined.
