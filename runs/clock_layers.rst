@@ -74,3 +74,25 @@ wide::
    clock_layers conv_part off_trunk_runs 0 limit 0 (20 runs over 25 um, trunk M5/M6, 0 clock nets unrouted) PASS
 
 The top's report waits for the routed top of run R10.
+
+Run F20: both levels of release 1.0
+-----------------------------------
+
+``make handoff`` in sign-off run F20 wrote the report of each level from
+the finished databases of R20 (conv_part) and R24 (conv_top). The
+partition passes. The top has four clock wires over 25 um off M6 and M7,
+all at the west end of the die::
+
+   clock_layers conv_part off_trunk_runs 0 limit 0 (10 runs over 25 um, trunk M5/M6, 0 clock nets unrouted) PASS
+   clock_layers conv_top off_trunk_runs 4 limit 0 (62 runs over 25 um, trunk M6/M7, 0 clock nets unrouted) FAIL
+
+   net                                   layer  length_um  from              to                trunk
+   clkbuf_trunk_0_net                    M6        132.86  (3.86, 163.47)    (136.72, 163.47)  yes
+   net16218                              M5        100.93  (163.74, 3.41)    (163.74, 104.34)  NO
+   clonenet_1_clk_control_return         M3         38.57  (4.04, 5.32)      (4.04, 43.89)     NO
+   clknet_leaf_28_clk_control_return_regs M3        31.23  (165.57, 63.49)   (165.57, 94.72)   NO
+   clkbuf_return_0_net                   M5         26.35  (173.96, 120.92)  (173.96, 147.28)  NO
+
+Three of the four are, by their names, nets of the control clock's return
+path and its register leaves; net16218 runs up the west channel on M5.
+Why they left the trunk layers was not traced. They stand in signoff/pending (clock_layers).

@@ -818,5 +818,36 @@ margin), clonenet_1_clk_control_return
 on M3 (38.6 um), clknet_leaf_28_clk_control_return_regs on M3 (31.2 um)
 and clkbuf_return_0_net on M5 (26.4 um).
 
+``make handoff`` ended F20. It collected 35 files and manifest.json in
+build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+of both levels, both sign-off reports, the clock-layer reports and the
+derated timing), all from commit b6fb442, and failed, as it must, on the
+top's clock wires and its timing. The derated timing, on the sign-off
+parasitics::
+
+   derates: cells 1.092 late and 0.95 early, nets 1.05 and 0.95, memories 1.144 and 0.90
+   level      mode   corner setup_wns_ps  setup_tns_ps setup_failing  hold_wns_ps   hold_tns_ps hold_failing
+   conv_part  func   SS             11.0           0.0             0         29.8           0.0            0
+   conv_part  func   FF            271.7           0.0             0         12.5           0.0            0
+   conv_part  shift  SS           6619.1           0.0             0         37.4           0.0            0
+   conv_part  shift  FF           6751.3           0.0             0         14.9           0.0            0
+   conv_top   func   SS           -106.0       -1764.2            96          2.2           0.0            0
+   conv_top   func   FF             45.8           0.0             0        -33.6        -624.8          105
+   conv_top   shift  SS           5973.7           0.0             0         23.5           0.0            0
+   conv_top   shift  FF           6291.4           0.0             0        -33.6         -35.3            2
+   flat       func   SS           -110.2       -3229.9           147          2.2           0.0            0
+   flat       func   FF             31.7           0.0             0        -33.6        -636.2          105
+   flat       shift  SS           5970.0           0.0             0         23.4           0.0            0
+   flat       shift  FF           6299.5           0.0             0        -33.6         -33.6            1
+
+   conv_part: exit 0
+   conv_top: exit 0
+   sims: exit 0
+   checks: exit 2
+   handoff: exit 2
+
+F20 took about 2 hours 45 minutes, with the top's routing and the
+partition's whole build up to date.
+
 Run F19 is ``signoff run signoff/conv_part.toml --release`` on the same
 build: SIGNOFF PASS, 29 checks. Run F21 is the same for conv_top.

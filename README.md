@@ -37,6 +37,10 @@ runs in `make signoff`, so no stage of the build changes.
   with DRT-1231 (run F18), so its repair is off in this release and the
   routed database goes to finishing as it is. The release verdict of the
   top (run F21) is in runs/signoff.rst.
+- `make handoff` in F20 collected the hand-off views of both levels (35
+  files and a manifest naming commit b6fb442), the clock-layer reports and
+  the aging-derated timing at SS and FF in both modes, and failed on the
+  top's clock wires and timing.
 - The project's own checks in F20: the partition's clock wires, the
   floorplan figures, the SLVT share, the scan shift of every chain of both
   levels and the four-state run pass; flat timing, flat clock insertion
@@ -58,6 +62,7 @@ typical-only SRAM views, so it is an estimate.
 | setup, conv_top | met at every corner | func SS -106.5 ps (res_tready to res_tvalid_reg, 97 endpoints, TNS -1,765 ps), TT -10.1 ps, FF +46.2 ps; shift met (+5,701 ps at SS) | F20 |
 | hold, conv_top | met at every corner | SS +2.2 ps; TT -12.8 ps (11 endpoints); FF -33.6 ps (105 endpoints, core_pin_rst_n_reg to u_clkrst.core_tree_n_reg); the same in shift mode | F20 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -110.2 ps (TNS -3,229.9), hold +2.2 ps; func FF setup +31.7 ps, hold -33.6 ps (TNS -636.2); shift SS met (hold +23.4 ps); shift FF hold -33.6 ps | F20 |
+| derated timing (cells 1.092/0.95, nets 1.05/0.95, memories 1.144/0.90) | met at SS and FF, both modes | conv_part met (setup +11.0 ps, hold +12.5 ps); conv_top func SS setup -106.0 ps, FF hold -33.6 ps; flat func SS setup -110.2 ps, FF hold -33.6 ps | F20 |
 | routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | 5,556 router violations, 1,620 shorts; 741 DRC markers in 14 rules that stock blocks keep, on 463 of 2,312 windows; LVS 114 shorts, VDD to VSS among them; global-route overflow 9,701 (R23) | F20 |
 | other checks, conv_top | pass | lock, design, size, structure, crossings, rtl, bench, coverage, placement, equiv, parasitics, corners, grid, power, macros, gatesim (24 of 24), sdc, constrained, exceptions and goals pass; static drop 1.29% (limit 2%) | F20 |
 | clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 771.7 ps, control clock 749.9 ps; partition alone 206.6 ps mean from its pin | F20 |
