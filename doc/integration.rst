@@ -18,13 +18,14 @@ and margins of 5.94 to 6.48 um at the die edges.
 
 The top's floorplan, pins, power grid and scan chains below are read from
 the routed database of run R24, the top routed from the current RTL with
-5,465 router faults left. R24 has not yet been through sign-off or
-hand-off. The partition's figures are those of run R20, signed off in runs
-F14 and F18. Hand-off views, Clocks, Timing,
-Open items and the top's drop and power still give older runs (H1, K3, V1
-and F3 on the 670.08 by 335.04 um layout of runs R3 and R4, and F17 on the
-top's first routing of this outline, R21), and each names its run. Timing
-figures rest on typical-only SRAM views and are estimates.
+5,465 router faults left. The top's hand-off views, clocks, timing and open
+items are those of the sign-off run F20, which judged R24 without the top's
+ECO and left it open. The ECO's repair is off because its detailed routing
+stopped with DRT-1231 in run F18. The partition's figures are those of run
+R20, signed off in runs F14, F18 and F20. The top's drop and power still
+give older runs (F3 on the 670.08 by 335.04 um layout of runs R3 and R4,
+and F17 on the top's first routing of this outline, R21), and each names
+its run. Timing figures rest on typical-only SRAM views and are estimates.
 
 Hand-off views
 --------------
@@ -33,9 +34,18 @@ Hand-off views
 first checks that every build file and constraint file that each level's
 sign-off run read is the one handed off, and stops if any is missing or
 differs. manifest.json names each file with its stage, its source, its
-SHA-256 and the commit of the checkout. Run H1 collected every file below
-from R3, R4 and F3 and then failed, as the target does while a
-clock-layer report misses.
+SHA-256 and the commit of the checkout, and records the verdicts of both
+sign-off runs and both clock-layer reports.
+
+In run F20 the inputs were present and equal to those signed off, and the
+target collected the 35 files below and manifest.json at commit b6fb442
+with no local change. The sign-off extraction was the same file at SS, TT
+and FF at both levels, so each level has one SPEF. The manifest gives
+SIGNOFF PASS for conv_part and SIGNOFF OPEN for conv_top, and the top's
+clock-layer report fails with 4 wires off the trunk layers. The target
+therefore ended with status 2 (0 is a pass) after collecting every file.
+conv_top's files come from R24 as sign-off judged it, a layout with the
+open items listed below.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +78,7 @@ clock-layer report misses.
      - clock wires over 25 um and their layers
      - clock routing review
    * - timing_summary.txt, timing/
-     - derated timing of both levels and flat, worst paths
+     - derated timing of both levels and flat, 12 reports of worst paths
      - boundary and block timing
 
 Pins
@@ -143,38 +153,43 @@ each.
 Clocks
 ------
 
-The figures of this section are still those of runs H1 and K3 on the
-layout of R3 and R4 and will be taken again from the sign-off run F18 and
-its hand-off. On this outline, run F17 read mean clock arrivals of 618 ps
-(core) and 605 ps (control) at SS and a clock slew of 51.0 ps at TT on R21
-before its ECO.
-
 The SoC supplies one clock on clk at the southwest corner, 1.1 GHz in
 operation and the 10 ns scan clock in shift mode. The block divides it by
 two internally for its control clock, so the SoC routes no second clock.
 
 The port budgets count from the mean clock arrival at the block's
-registers, which the SoC must model as the block's insertion. Run H1 reads
-these means from the top's own timing:
+registers, which the SoC must model as the block's insertion. The sign-off
+run F20 reads these means from the top's own timing on R24, where the
+partitions are taken by their Liberty views:
 
-.. list-table:: Mean clock arrival at the registers of conv_top (H1)
+.. list-table:: Mean clock arrival at the registers of conv_top (F20)
    :header-rows: 1
 
    * - clock
      - SS
+     - TT
      - FF
    * - core_clk
-     - 739.2 ps
-     - 488.6 ps
+     - 647.2 ps
+     - 534.8 ps
+     - 474.9 ps
    * - ctrl_clk
-     - 689.4 ps
-     - 415.5 ps
+     - 639.0 ps
+     - 530.1 ps
+     - 472.3 ps
 
-The arrival spreads widely about these means. Flat across the hierarchy
-at SS (run K3) the core clock reaches registers from 483.0 to 997.5 ps and
-the control clock from 700.4 to 834.2 ps, against the specification's
-insertion limits of 600 and 700 ps. The clock-tree paths in the Liberty
-views must not be used for the insertion (see Open items).
+In shift mode scan_clk arrives at the same registers at a mean of 646.3 ps
+at SS and 474.6 ps at FF.
+
+The arrival spreads about these means. Flat across the hierarchy at SS
+(run F20), the core clock reaches its 121,465 sinks from 607.8 to
+771.7 ps, a skew of 163.9 ps, and the control clock its 624 sinks from
+592.2 to 749.9 ps, a skew of 157.6 ps. The specification limits the
+insertion to 600 ps for the core clock and 700 ps for the control clock,
+and the skew to 100 ps. The clock-tree paths of the Liberty views must not
+be taken as the insertion. In F20's build the top's SS view gives clk a
+rising clock-tree path of 538.9 to 705.8 ps, which brackets the mean
+rather than giving it.
 
 The AXI4-Lite master and the receiver of irq run on clk and act only on
 control edges. The block marks them with ctrl_phase, which is high in each
@@ -435,32 +450,21 @@ R24 are shifted in the sign-off run F18.
 Timing
 ------
 
-The timing figures of this section are still those of runs V1, H1 and K3
-on the layout of R3 and R4 and will be taken again from the sign-off run
-F18 and its hand-off.
+Sign-off times both modes at SS, TT and FF with extracted parasitics and
+the grade's derates. These are 1.092 late (5% OCV and 4% aging) and 0.95
+early on cells, 1.05 and 0.95 on nets, and 1.144 and 0.90 on the memories,
+whose views are typical-only.
 
-Sign-off times both modes at SS and FF with extracted parasitics, a late
-derate of 1.092 on cells (5% OCV and 4% aging) and 0.95 early, 1.05 and
-0.95 on nets, and 1.144 and 0.90 on the memories, whose views are
-typical-only.
+The hand-off of run F20 timed each level and the flat hierarchy at SS and
+FF in both modes with the same derates on the sign-off parasitics. The flat
+runs read both netlists and stitch the eight partitions' parasitics to the
+top's at their pins. The top's own run takes the partitions by their
+Liberty views, which the view stage writes after reading its own
+extraction (run V1 had found the earlier views unannotated). The SoC should
+time the block from the netlists and SPEF, as the flat runs do, and take
+its insertion from the table in section Clocks.
 
-The Liberty views carry neither derate nor wire parasitics. Run V1
-repeated the flow's view session on R3's database: after its extraction the
-timer still reports all 84,871 drivers of conv_part unannotated, and the
-view it writes is R3's conv_part_SS.lib line for line. With the sign-off
-parasitics read instead, the model written with the grade's derates and
-the one written with every derate at 1 are the same file, and its
-clock-tree paths are 216.1 to 321.3 ps against the view's 153.2 to
-257.6 ps. Until the views are written again, the SoC times the block from
-the netlists and SPEF, as below, and takes its insertion from the table in
-section Clocks.
-
-Run H1 timed both levels and the flat hierarchy (both netlists, the eight
-partitions' parasitics stitched to the top's at their pins) with the
-sign-off run F3's parasitics and the grade's derates, at SS and FF in both
-modes. The top's own run takes the partitions by their Liberty views.
-
-.. list-table:: Derated timing, run H1 on F3's parasitics of R3 and R4, a layout being rebuilt
+.. list-table:: Derated timing of run F20's hand-off
    :header-rows: 1
 
    * - level
@@ -475,134 +479,151 @@ modes. The top's own run takes the partitions by their Liberty views.
    * - conv_part
      - func
      - SS
-     - +13.0
+     - +11.0
      - 0
      - 0
-     - +2.1
+     - +29.8
      - 0
      - 0
    * - conv_part
      - func
      - FF
-     - +289.7
+     - +271.7
      - 0
      - 0
-     - -3.0
-     - -8.7
-     - 8
-   * - conv_part
-     - shift
-     - SS
-     - +6,613.0
-     - 0
-     - 0
-     - +23.0
+     - +12.5
      - 0
      - 0
    * - conv_part
      - shift
+     - SS
+     - +6,619.1
+     - 0
+     - 0
+     - +37.4
+     - 0
+     - 0
+   * - conv_part
+     - shift
      - FF
-     - +6,759.1
+     - +6,751.3
      - 0
      - 0
-     - +0.5
+     - +14.9
      - 0
      - 0
    * - conv_top
      - func
      - SS
-     - -118.0
-     - -3,072.8
-     - 107
-     - -128.4
-     - -1,616.2
-     - 197
+     - -106.0
+     - -1,764.2
+     - 96
+     - +2.2
+     - 0
+     - 0
    * - conv_top
      - func
      - FF
-     - +95.0
+     - +45.8
      - 0
      - 0
-     - -399.7
-     - -23,358.1
-     - 1,527
+     - -33.6
+     - -624.8
+     - 105
    * - conv_top
      - shift
      - SS
-     - +6,013.1
+     - +5,973.7
      - 0
      - 0
-     - -90.5
-     - -195.2
-     - 18
+     - +23.5
+     - 0
+     - 0
    * - conv_top
      - shift
      - FF
-     - +6,302.9
+     - +6,291.4
      - 0
      - 0
-     - -74.5
-     - -5,167.2
-     - 276
+     - -33.6
+     - -35.3
+     - 2
    * - flat
      - func
      - SS
-     - -188.0
-     - -8,988.3
-     - 244
-     - -128.4
-     - -1,785.4
-     - 203
+     - -110.2
+     - -3,229.9
+     - 147
+     - +2.2
+     - 0
+     - 0
    * - flat
      - func
      - FF
-     - +31.1
+     - +31.7
      - 0
      - 0
-     - -333.1
-     - -21,825.9
-     - 1,474
+     - -33.6
+     - -636.2
+     - 105
    * - flat
      - shift
      - SS
-     - +5,857.2
+     - +5,970.0
      - 0
      - 0
-     - -36.7
-     - -273.9
-     - 23
+     - +23.4
+     - 0
+     - 0
    * - flat
      - shift
      - FF
-     - +6,220.1
+     - +6,299.5
      - 0
      - 0
-     - -68.0
-     - -3,615.3
-     - 172
+     - -33.6
+     - -33.6
+     - 1
 
-The flat figures equal those of run K3. At SS the worst setup path ends in
-a partition's weight loader (u_part7/u_wload.wgt_chan[4]_reg, -188.0 ps)
-and the worst hold path at the control reset's pin register
-(ctrl_pin_rst_n_reg, -128.4 ps). At FF the worst hold path runs from
-scan_in[96] to a scan input of the register block (-333.1 ps). The top's
-own run, which sees the partitions only through their views, is 70 ps
-better in setup at SS than the flat one.
+The top's own figures differ from its sign-off report by less than a
+picosecond (setup -106.5 ps at SS there, 97 endpoints), and the flat
+figures are those of the flat timing check of F20.
 
-At the partition level the port paths can differ by a few picoseconds from
-F3, because the register nearest the mean clock arrival, from which the
-port budgets count, comes out differently (conv_part, func, SS: hold +2.1
-ps here against -0.6 ps in F3).
+The worst setup path at SS runs from res_tready to res_tvalid_reg
+(-106.0 ps at the top, -110.2 ps flat). The input budget counts from a
+clock arrival of 699.3 ps, while res_tvalid_reg is clocked at 567.0 ps,
+and the 411.7 ps from the pin to its D input include 192.5 ps in two
+buffers that drive long wires (wire17903, place10738). The same path is
+the worst at FF, where it meets by 45.8 ps at the top and 31.7 ps flat.
+The flat run also finds the broadcast of part_wgt_data[33]_reg into the
+weight loaders of u_part3 and u_part7 missing by 96.9 ps, through six
+long-wire buffers at the top and three hold buffers inside the partition.
+The top's run sees the same paths miss by 50.2 ps at the partition pins.
+
+The worst hold path at FF, in both modes, runs from core_pin_rst_n_reg to
+u_clkrst.core_tree_n_reg (-33.6 ps). The pin register is clocked at
+314.1 ps through a line of delay buffers straight off the clock pin
+buffer, and core_tree_n_reg at 532.9 ps off the spine tree. The data
+path of 192.7 ps, which already holds six hold buffers, falls short of that
+218.8 ps skew. Among the other 104 hold misses at FF in func mode, the core
+clock's report lists 49 scan inputs of the result merge's FIFO
+(u_merge.fifo, up to -24.9 ps), which meet by 2.2 ps at SS, and the
+control clock's report lists 22 registers of u_regs.take_tile_entry (up to
+-5.7 ps).
+
+The partition meets every check alone. Its tightest setup path ends at
+u_linebuf.f1_slot[62]_reg (+11.0 ps at SS) and its tightest hold path at a
+scan input of u_check.pending (+12.5 ps at FF).
 
 Open items
 ----------
 
-The items and figures below are still those of the runs named in each
-row, made before the current outline, and will be taken again from the
-sign-off run F18 and its hand-off.
-
-Each item stands in the project's list of open items or was found by run
-H1 or V1, and each changes what the SoC receives.
+Every item below except the scan pins stands in the project's list of open
+items, and each changes what the SoC receives. The router, DRC and LVS
+faults lie at the two crossings of the vertical channels with the spine,
+where the top's own logic is piled. About 500 horizontal tracks cross the
+11.88 um spine, and the nets across a vertical cut of the die, 324 to 519
+between the crossings, double at the crossings (run N1).
 
 .. list-table::
    :header-rows: 1
@@ -611,78 +632,71 @@ H1 or V1, and each changes what the SoC receives.
    * - item
      - figure
      - run
-   * - Liberty views of both levels
-     - written by a session that extracts parasitics but never gives them to
-       the timer (all 84,871 drivers of conv_part unannotated), so the views
-       are fast: the partition's SS view gives clock-tree paths of 153.2 to
-       257.6 ps where the sign-off parasitics give 216.1 to 321.3 ps, and the
-       top's SS view 175.4 to 269.6 ps against a mean arrival of 739.2 ps.
-       The top's own sign-off timing takes the partitions by these views.
-     - V1, H1
-   * - scan pins
-     - at the channel ends and scan_en on the east edge (R4), where
-       Specification, section Pins, puts scan_en and scan_in on the west edge
-       and scan_out on the east edge
-     - R4
    * - routing, conv_top
-     - 8,841 router violations after 13 rounds: 6,612 rect-only on M5 along
-       the partitions' delay-line clock nets, 988 shorts on M2 to M7, spacing
-       faults around the east column's spine near (490 to 515, 158 to 180) um
-     - R4, F3
+     - 5,556 router violations and 1,620 shorts, nearly all within 60 um of
+       the west and east crossings (R24's router left 5,465 faults after 13
+       rounds), global routing overflow 9,701 (R23)
+     - F20, R23, R24
    * - DRC, conv_top
-     - 4,239 markers in rules that stock blocks do not break, 3,761 of them
-       M5 bends and 105 M6.W.3 on double-width clock wires
-     - F3
+     - 741 markers in 14 rules that stock blocks keep, on 463 of the 2,312
+       windows that the deck drew (304 M4.S.2, 140 M6.AUX.3, 70 M4.AUX.3, 64
+       V4 spacing, 54 M4.S.1), all but six at x = 150 to 230 um and 460 to
+       560 um
+     - F20
    * - LVS, conv_top
-     - 96 shorts, VDD to VSS among them
-     - F3
+     - 114 shorts, VDD to VSS among them through signal nets (_00058_,
+       _00062_) that router shorts tie to both supplies
+     - F20
    * - timing, conv_top
-     - setup -118 ps at SS (107 endpoints), hold -128 ps at SS (axil_aresetn
-       to its pin register) and -400 ps at FF (1,527 endpoints, scan_in[96]
-       to a top chain's first flop), shift hold -89 ps at SS, output hold -12
-       ps at FF in shift; the flow repairs the top's hold at SS only
-     - F3
+     - setup -106.5 ps at SS (res_tready to res_tvalid_reg, 97 endpoints,
+       TNS -1,765 ps) and -10.1 ps at TT. Hold -12.8 ps at TT (11 endpoints,
+       scan inputs of u_merge.fifo) and -33.6 ps at FF (105 endpoints,
+       core_pin_rst_n_reg to u_clkrst.core_tree_n_reg), the same in shift
+       mode.
+     - F20
+   * - ECO of conv_top
+     - off (TOP_ECO_REPAIR=0), so the routed database goes to finishing
+       without repair. On the routed parasitics the ECO reached +0.3 ps
+       setup and +15.0 ps hold and added 1,015 slew buffers in 819 nets,
+       but its detailed routing stopped with DRT-1231 at
+       u_check.tile_spine[97]_reg/SE in the third round.
+     - F18, F20
    * - timing, flat
-     - func: setup -188.0 ps at SS, hold -128.4 ps at SS and -333.1 ps at FF;
-       shift: hold -36.7 ps at SS and -68.0 ps at FF
-     - K3, H1
+     - setup -110.2 ps at SS in func mode (TNS -3,229.9 ps), hold -33.6 ps
+       at FF in func mode (TNS -636.2 ps) and in shift mode (TNS -33.6 ps).
+       The worst misses are the top's own paths of timing, conv_top.
+     - F20
    * - clock insertion and skew
-     - core clock 997.5 ps at SS against 600 ps, skew 514.4 ps against 100
-       ps; control clock 834.2 ps against 700 ps, skew 133.8 ps
-     - K3
+     - flat at SS, core clock 771.7 ps against 600 ps with a skew of
+       163.9 ps against 100 ps, control clock 749.9 ps against 700 ps with
+       a skew of 157.6 ps
+     - F20
    * - clocks, conv_top
-     - port registers up to 62.6 ps from the mean at SS (limit 45.5 ps, 12 of
-       212); clock-pin slew 284 ps at TT on 34 pins of the tile_entry
-       registers (limit 60 ps)
-     - F3
+     - port registers up to 72.0 ps from the core clock's mean at SS (limit
+       45.5 ps, ctrl_phase_reg and one more of 211), 108.2 ps at TT and
+       134.9 ps at FF. Clock slew 144.9 ps at TT at cfg_fault[15]_reg (21
+       of 5,753 clock pins over 60 ps).
+     - F20
    * - slew, conv_top
-     - 6,354 pins over the 150 ps limit at SS, up to 9.8 us at scan enable
-       pins, because scan_en has no buffer tree at the top
-     - F3
+     - 291 pins over the 150 ps limit at SS (171 at TT, 180 at FF), worst
+       267.3 ps at place12695/A and 259.2 ps at u_part5/feat_go_dw_shift[2]
+     - F20
    * - clock layers
-     - 3 of the 22 clock wires over 25 um in conv_part and 11 of the 85 in
-       conv_top lie off the trunk layers, the longest 50.2 um on M3 and 96.1
-       um on M5
-     - H1 (as K2)
-   * - netlist against RTL
-     - conv_top: 197 of 5,778 registers' next states differ from the RTL
-       (F3); conv_part: 1 of 53 outputs (syn_pix_epoch), 710 of 14,445
-       registers and 200 of 663 memory inputs (F4)
-     - F3, F4
-   * - static IR drop, conv_part
-     - 1.18% on VDD (R3) and 1.09% on VSS (R5) against the partition's 1%
-     - F3, F4
-   * - newer partition
-     - R5 (scan_en buffer tree) passes 21 checks and leaves DRC (22 M6.W.3
-       faults), hold (-3.7 ps at TT, -7.4 ps at FF, 5 endpoints) and slew (3
-       pins, worst 155.3 ps) open; the top has not been rebuilt on it, so the
-       hand-off holds R3
-     - R5, F4
-   * - sign-off
-     - neither level's sign-off run passes, so no record is written, and the
-       top's levels check fails on the partition's
-     - F3, F4
-   * - partition size
-     - 65,173 cells in conv_part at synthesis with C = 12, against the
-       plan's 30,000
-     - S2
+     - 4 of the 62 clock wires over 25 um in conv_top lie off M6 and M7
+       (net16218 on M5 for 100.9 um, clonenet_1_clk_control_return on M3 for
+       38.6 um, clknet_leaf_28_clk_control_return_regs on M3 for 31.2 um and
+       clkbuf_return_0_net on M5 for 26.4 um). None of the 10 in conv_part
+       lies off M5 and M6.
+     - F20
+   * - scan pins
+     - at the channel ends and scan_en on the east edge, where
+       Specification, section Pins, puts scan_en and scan_in on the west
+       edge and scan_out on the east edge
+     - R24
+   * - sign-off, conv_top
+     - SIGNOFF OPEN with 22 checks passed, and no record written. The
+       levels check also failed, because the top's run read the
+       partition's report while the partition's run had emptied its
+       folder, and a later run of that check alone passed its partition
+       item.
+     - F20
