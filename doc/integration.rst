@@ -22,10 +22,7 @@ the routed database of run R24, the top routed from the current RTL with
 items are those of the sign-off run F20, which judged R24 without the top's
 ECO and left it open. The ECO's repair is off because its detailed routing
 stopped with DRT-1231 in run F18. The partition's figures are those of run
-R20, signed off in runs F14, F18 and F20. The top's drop and power still
-give older runs (F3 on the 670.08 by 335.04 um layout of runs R3 and R4,
-and F17 on the top's first routing of this outline, R21), and each names
-its run. Timing figures rest on typical-only SRAM views and are estimates.
+R20, signed off in runs F14, F18 and F20. Timing figures rest on typical-only SRAM views and are estimates.
 
 Hand-off views
 --------------
@@ -138,15 +135,11 @@ Abstract
 The view stage of the flow writes each level's abstract from its finished
 database with write_abstract_lef -bloat_occupied_layers, which covers the
 whole outline with an obstruction on every layer that the layout uses and
-keeps the signal and supply pins. The top's abstract of this outline will
-be written after finishing, so it is described here from the script and
-from R24's database. The partition's abstract of R20, written by the same
-stage, blocks 0 to 157.14 by 0 to 157.14 um on M1 to M6 and on the six
-threshold implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). R24 has
-shapes of its own on every layer from M1 to M9 (rails on M1 and M2, signal
-wires on M2 to M7, straps on M5 to M9), so the top's abstract is expected
-to block 0 to 676.56 by 0 to 338.28 um on M1 to M9 and on the implant
-layers. No SoC wire may cross the block, and signal pins are reached only
+keeps the signal and supply pins. The top's abstract of F20 blocks 0 to
+676.56 by 0 to 338.28 um on M1 to M9 and on the six threshold implant
+layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). The partition's abstract of
+R20, written by the same stage, blocks 0 to 157.14 by 0 to 157.14 um on M1
+to M6 and on the same implant layers. No SoC wire may cross the block, and signal pins are reached only
 from outside the die edge. VDD and VSS are pinned on their 63 M9 straps
 each.
 
@@ -373,8 +366,7 @@ and M2 rails. The memories have M5 straps of their own at a 1.08 um pitch.
 The static drop limit is 3% of 0.63 V, shared between the levels because
 their drops add. The partition has 1% (6.3 mV) from its M6 pins to its
 cells, and the top 2% (12.6 mV) from the bumps to the partition pins and
-its own cells. The top's figures below are from older runs and will be
-replaced by those of the sign-off run F18.
+its own cells.
 
 .. list-table:: Static IR drop at the workload's power
    :header-rows: 1
@@ -388,21 +380,15 @@ replaced by those of the sign-off run F18.
      - 1%
      - 0.933%
      - 0.868%
-     - F14 and F18 (on R20)
+     - F14, F18 and F20 (on R20)
    * - conv_top
      - 2%
-     - 1.16%
-     - 1.43%
-     - F3 (on R4, the old layout)
-   * - conv_top
-     - 2%
-     - 1.22%
-     - 1.45%
-     - F17 (on R21 before its ECO)
+     - 1.21%
+     - 1.29%
+     - F20 (on R24)
 
-At TT the workload takes 69.24 mW in each partition (F18 on R20, as in
-F14), and the top's own cells took 10.7 mW in run F3 on R4, about 564 mW
-in all. The memories' power is only what their Liberty views and the
+At TT the workload takes 69.24 mW in each partition and 21.87 mW in the
+top's own cells (F20), about 576 mW in all. The memories' power is only what their Liberty views and the
 sign-off's figure of 2 mW a memory give, so these figures are estimates.
 
 Bumps of each rail stand on a 40 um grid with 16 um pads, VDD from
@@ -444,8 +430,10 @@ reports. The block holds 122,017 scan flops, 14,533 in each partition and
 5,753 in the top, and a full load takes 1,439 shift cycles (14.39 us).
 
 Run S5 shifted every chain of the routed netlists of R3 and R4 in
-simulation (96 partition chains and the top's 4). The chains of R20 and
-R24 are shifted in the sign-off run F18.
+simulation (96 partition chains and the top's 4). The sign-off run F20
+shifted every chain of the routed netlists of R20 and R24 (12 partition
+chains, longest 1,212 flops, and the top's 100 chains through the eight
+partitions, longest 1,439).
 
 Timing
 ------
