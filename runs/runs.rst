@@ -840,3 +840,33 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - conv_top 741 markers; 5,556 router violations, 1,620 shorts; LVS 114 shorts
      - conv_part SIGNOFF PASS; conv_top SIGNOFF OPEN; drop 1.29%; flat insertion 771.7 ps core, 749.9 ps control, skew 163.9 and 157.6 ps; top clock wires 4 of 62 off the trunk layers
      - signoff.rst
+   * - F21
+     - conv_top
+     - signoff run --release on F20's build (commit b6fb442)
+     - -106.5 SS
+     - -1,765
+     - -33.6 FF
+     -
+     - as F20
+     - SIGNOFF FAIL on routing, drc, lvs, slack, clocks, electrical, levels (a stale pending row) and record; 9,130 s for DRC
+     - signoff.rst
+   * - CI16
+     - both
+     - .ci/run in a clean clone of 708737b, empty HOME, four cores
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 1,199 s
+     -
+   * - R24f
+     - conv_top
+     - detailed routing alone (10 threads) on R24e's saved database in a session of its own
+     -
+     -
+     -
+     -
+     - 119,196 and 38,168 after rounds 0 and 1
+     - DRT-1231 at u_check.tile_spine[97]_reg/SE in round 2 again, in about 20 minutes
+     - conv_top_route.rst

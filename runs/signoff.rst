@@ -850,4 +850,19 @@ F20 took about 2 hours 45 minutes, with the top's routing and the
 partition's whole build up to date.
 
 Run F19 is ``signoff run signoff/conv_part.toml --release`` on the same
-build: SIGNOFF PASS, 29 checks. Run F21 is the same for conv_top.
+build: SIGNOFF PASS, 29 checks. Run F21 is the same for conv_top on F20's
+build, at commit b6fb442:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 17 items passed, 9130 s
+   FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row conv_top:levels: remove the row
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL conv_top (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks,
+                electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars turn every open item into a failure, with the same
+figures as F20. Its levels check, run after the partition's F20 report had
+been written, passed the partition and failed only on the stale row, which
+commit ff7b50c removed.

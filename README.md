@@ -35,8 +35,9 @@ runs in `make signoff`, so no stage of the build changes.
   hold by 33.6 ps at FF on the core reset's pin register. The top's ECO
   repaired both on the routed parasitics, but its detailed routing stopped
   with DRT-1231 (run F18), so its repair is off in this release and the
-  routed database goes to finishing as it is. The release verdict of the
-  top (run F21) is in runs/signoff.rst.
+  routed database goes to finishing as it is. With the release bars
+  (`signoff run --release`, run F21) the top reads SIGNOFF FAIL on the same
+  items, and on its record, which no passing top run has written.
 - `make handoff` in F20 collected the hand-off views of both levels (35
   files and a manifest naming commit b6fb442), the clock-layer reports and
   the aging-derated timing at SS and FF in both modes, and failed on the
