@@ -538,8 +538,12 @@ repeated the ECO in a scratch folder and wrote the database just before
 detailed routing, so that the error can be reproduced from it without the
 50 minutes of global routing. In that database net16051 keeps its wire
 and has no guide (22 guides in the routed database). R24e was stopped in
-the first round of detailed routing to free cores for sign-off, so the
-error has not been reproduced yet.
+the first round of detailed routing to free cores for sign-off. Run R24f
+then read that database in a session of its own and ran only detailed
+routing, on 10 threads. It repeated F18's rounds exactly (119,196 and
+38,168 violations) and stopped with the same DRT-1231 at the same pin in
+the third round, after about 20 minutes. The fault can now be worked on
+from that database alone.
 
 Because of it, the top's ECO repair is off for now (TOP_ECO_REPAIR=0 in
 the Makefile, commit b6fb442), and sign-off run F20 judged R24's routed
