@@ -17,8 +17,9 @@ checker.
 Release 1.0 is cut from run F20, `make signoff` in a clean checkout of
 commit b6fb442. Every figure below comes from F20 unless the table names
 another run, and runs/signoff.rst records it. The later commits change
-only records, documents, signoff/pending and the order of the two sign-off
-runs in `make signoff`, so no stage of the build changes.
+only records, documents, signoff/pending, the order of the two sign-off
+runs in `make signoff` and a census script (`make cuts-top`), so no stage
+of the build changes.
 
 - **conv_part is signed off**: SIGNOFF PASS in F20 on run R20's layout (29
   checks, among them setup and hold at every corner in both modes, the
@@ -33,8 +34,8 @@ runs in `make signoff`, so no stage of the build changes.
   among them through those router shorts, and DRC 741 markers at the same
   places. Setup misses by 106.5 ps at SS on the result port's ready and
   hold by 33.6 ps at FF on the core reset's pin register. The top's ECO
-  repaired both on the routed parasitics, but its detailed routing stopped
-  with DRT-1231 (run F18), so its repair is off in this release and the
+  repaired setup at SS on the routed parasitics (-76.2 ps to +0.3 ps), but
+  its detailed routing stopped with DRT-1231 (run F18), so its repair is off in this release and the
   routed database goes to finishing as it is. With the release bars
   (`signoff run --release`, run F21) the top reads SIGNOFF FAIL on the same
   items, and on its record, which no passing top run has written.
