@@ -531,9 +531,9 @@ The flop is not one the ECO changed. It stands in the spine at (606.42,
 (net16051, driven by fanout16060) kept its wires, so the ECO cleared its
 global-route guides as it does for every net it keeps (commit f30923e).
 Three slew buffers that the ECO added (load_slew22089, 22090 and 22092)
-stand within 3 um of it. The likely mechanism is that the router ripped
+stand within 3 um of it. One possible mechanism was that the router ripped
 up the kept net around a violation in its third round and, without a
-guide, had no access point for the pin; this was not proved. Run R24e
+guide, had no access point for the pin; run R24g below rules it out. Run R24e
 repeated the ECO in a scratch folder and wrote the database just before
 detailed routing, so that the error can be reproduced from it without the
 50 minutes of global routing. In that database net16051 keeps its wire
@@ -544,6 +544,14 @@ routing, on 10 threads. It repeated F18's rounds exactly (119,196 and
 38,168 violations) and stopped with the same DRT-1231 at the same pin in
 the third round, after about 20 minutes. The fault can now be worked on
 from that database alone.
+
+Run R24g tested the guide explanation on the same database: net16051 got
+its 22 guides from the routed database back before detailed routing, and
+nothing else changed. The rounds ran as before (119,298 and 38,311
+violations) and the router stopped with DRT-1231 at the same pin. The
+missing guide of that net is therefore not the cause. What blocks the
+pin's access points in the third round (the ECO's buffers beside it, or
+the wires kept on its own net) was not found.
 
 Because of it, the top's ECO repair is off for now (TOP_ECO_REPAIR=0 in
 the Makefile, commit b6fb442), and sign-off run F20 judged R24's routed

@@ -870,3 +870,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 119,196 and 38,168 after rounds 0 and 1
      - DRT-1231 at u_check.tile_spine[97]_reg/SE in round 2 again, in about 20 minutes
      - conv_top_route.rst
+   * - R24g
+     - conv_top
+     - as R24f, with net16051's 22 global-route guides restored from the routed database
+     -
+     -
+     -
+     -
+     - 119,298 and 38,311 after rounds 0 and 1
+     - the same DRT-1231 at the same pin; the missing guide is not the cause
+     - conv_top_route.rst
