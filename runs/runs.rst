@@ -880,3 +880,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 119,298 and 38,311 after rounds 0 and 1
      - the same DRT-1231 at the same pin; the missing guide is not the cause
      - conv_top_route.rst
+   * - CI17
+     - both
+     - .ci/run in a clean clone of b19d4c4, empty HOME, four cores
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 1,217 s
+     -
