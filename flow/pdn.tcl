@@ -30,6 +30,24 @@ if {$level eq "conv_part"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  # The rows of the west and east margins end at the partitions, so of the pitch above only the pair at the die edge
+  # crossed them, and the clock tap buffers in the west margin drew their current along 4 um of rail (VSS 2.10% of
+  # 0.7 V in run F27, 8.6 mV at the strap and 14.7 mV at the buffer). Two more pairs in each margin.
+  set core [[ord::get_db_block] getCoreArea]
+  set part_x {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "conv_part"} {
+      lappend part_x [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set part_x [lsort -integer $part_x]
+  set west [expr {[ord::dbu_to_microns [expr {[lindex $part_x 0] - [$core xMin]}]]}]
+  set east [expr {[ord::dbu_to_microns [expr {[lindex $part_x end] - [$core xMin]}]]}]
+  set margin [expr {[ord::dbu_to_microns [expr {[$core xMax] - [lindex $part_x end]}]]}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$west / 3.0}] \
+    -offset [expr {$west / 3.0}] -number_of_straps 2
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$margin / 3.0}] \
+    -offset [expr {$east + $margin / 3.0 - 0.3}] -number_of_straps 2
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
   # M9 is thin, so its straps stand close enough that every 16 um bump pad covers at least one of each rail
