@@ -57,7 +57,7 @@ CHECK_DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
 
 .PHONY: all kit synth-part floorplan-part scan-part pdn-part global-part stitch-part place-part picture-part cts-part \
   groute-part route-part eco-part eco-hold-part finish-part gds-part views-part synth-top floorplan-top scan-top pdn-top global-top stitch-top \
-  place-top picture-top cuts-top cts-top groute-top route-top eco-top finish-top gds-top ci-flow check-floorplan
+  place-top picture-top cuts-top cts-top groute-top route-top eco-top eco-route-top finish-top gds-top ci-flow check-floorplan
 
 # The top's stages depend on the partition's views and GDS, which the partition's stages leave alone while their
 # own inputs are unchanged.
@@ -185,7 +185,7 @@ route-top: groute-top
 
 # The top's ECO swaps cells for their twins in another threshold voltage and moves no wire (flow/eco_top.tcl): SLVT
 # for setup at SS, RVT on a register's own clock branch for useful skew, and RVT for hold at FF where SS setup keeps
-# 120 ps of room. A routed repair stopped with DRT-1231 on R24 (run F18).
+# 120 ps of room. The routed repair of the slew limit and hold comes after it, in a stage of its own.
 TOP_ECO := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_HOLD_ROOM=120
 eco-top: route-top
 	@$(STAGE) $(TOP)/eco "flow/spef.tcl flow/eco_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/route.odb $(PART_VIEW_FILES)" \
@@ -193,9 +193,26 @@ eco-top: route-top
 	    for step in setup hold swap report_ff report_tt; do \
 	      env $(TOP_ENV) $(TOP_ECO) ECO_STEP=$$step $(OPENROAD) flow/eco_top.tcl || exit 1; done'
 
-finish-top: eco-top
-	@$(STAGE) $(TOP)/finish "flow/slew_twins_top.tcl flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" \
-	  "$(TOP_ENV)" sh -c 'env $(TOP_ENV) $(OPENROAD) flow/slew_twins_top.tcl && env $(TOP_ENV) $(OPENROAD) flow/finish.tcl'
+# Routed repair of the top (flow/eco_route_top.tcl): a round at SS for the slew limit, setup and hold, then one at
+# FF for hold, each on the extraction of the database before it. Only the nets of new, resized and moved cells and
+# of the cells beside them are routed again. The slew margin is in percent of the limit, for the new nets' estimated
+# wires. The setup margin (ps) covers the 23 ps by which sign-off read the top's setup worse than the flow (L4: +4.6
+# ps in the flow, -18.4 ps in F27). The hold margin (ps) covers the few ps by which flat timing reads the top's scan
+# paths worse than the top alone (F26: -4.3 ps at FF alone, -4.5 ps flat).
+TOP_ECO_ROUTE := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8
+eco-route-top: eco-top
+	@$(STAGE) $(TOP)/eco_route "flow/spef.tcl flow/eco_route_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco.odb $(PART_VIEW_FILES)" \
+	  "$(TOP_ENV) $(TOP_ECO_ROUTE) $(ROUTE_THREADS)" sh -c 'env $(TOP_ENV) SPEF_DB=eco $(OPENROAD) flow/spef.tcl && \
+	    env $(TOP_ENV) $(TOP_ECO_ROUTE) THREADS=$(ROUTE_THREADS) ECO_ROUND=ss ECO_CORNER=SS ECO_SLEW=1 ECO_SETUP=1 ECO_FROM=eco \
+	      ECO_TO=eco_route_ss $(OPENROAD) flow/eco_route_top.tcl && \
+	    env $(TOP_ENV) SPEF_DB=eco_route_ss $(OPENROAD) flow/spef.tcl && \
+	    env $(TOP_ENV) $(TOP_ECO_ROUTE) THREADS=$(ROUTE_THREADS) ECO_ROUND=ff ECO_CORNER=FF ECO_SLEW=0 ECO_SETUP=0 ECO_FROM=eco_route_ss \
+	      ECO_TO=eco_route $(OPENROAD) flow/eco_route_top.tcl'
+
+finish-top: eco-route-top
+	@$(STAGE) $(TOP)/finish "flow/slew_twins_top.tcl flow/slew_twins.tcl flow/finish.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco_route.odb $(PART_VIEW_FILES)" \
+	  "$(TOP_ENV) ECO_DB=eco_route" sh -c 'env $(TOP_ENV) ECO_DB=eco_route $(OPENROAD) flow/slew_twins_top.tcl && \
+	    env $(TOP_ENV) ECO_DB=eco_route $(OPENROAD) flow/finish.tcl'
 
 # KLayout finds a relative LEF path from the DEF's folder, so the partition's LEF is given in full.
 gds-top: finish-top gds-part
