@@ -1277,7 +1277,13 @@ of the cell-free strip of 1.08 um in front of each, and clear of the top's
 own M5 pins on the south edge, so that the router can reach every pin on
 M5. A strap that ended beside a pin left no way to it (run L2), and one
 that ended at the strip's edge left the first row's VDD rail without a
-via (run F26).
+via (run F26). The rows of the 6 um side margins end at the partitions, so
+the regular M5 pitch crosses them with one pair only, at the die edge; each
+side margin carries two more M5 pairs, a third and two thirds of the way
+across it. Without them the clock tap buffers in the west margin drew
+their current along 4 um of rail, and VSS dropped 14.7 mV there (run
+F27); with them the top drops 8.14 mV on VDD and 7.69 mV on VSS (run
+F28).
 
 The static IR-drop limit of 3% at 0.63 V is shared between the levels,
 because their drops add. The partition gets 1% (6.3 mV) from its M6 pins to

@@ -845,3 +845,105 @@ first round with 11,336 violations at 70%::
 So the routed repair meets DRT-1231 on a clean top too, at scan-enable pins
 among the merge store's registers. Destroying the wires of the nets around
 such pins and routing again was not tried.
+
+The side margins' grid (L5, F28)
+--------------------------------
+
+F27 read 14.7 mV (2.10%) on VSS at clkbuf_1_1__f_clkbuf_tap_2_6_net, one
+of the clock tap buffers (BUFx24) that stand in the west margin at
+x = 2 to 4.5 um. The drop along its row, from F27's voltage file::
+
+   x (um)      0.49   1.00   1.86   2.86   3.35   4.43   5.35
+   VSS (mV)    8.55   9.09  11.20  13.13  13.85  14.72  14.68
+
+The rows of the 6 um margins end at the partitions, so of the top's M5
+pitch of 5.4 um only the pair at the die edge (VSS at x = 0.67 um) crossed
+them; the next pair lies beside the partition, past the rows' ends. The
+buffers drew their current along up to 4 um of M1 and M2 rail, which gave
+6.2 of the 14.7 mV. The grid stage now adds two more M5 pairs in each side
+margin, a third and two thirds of the way across it (flow/pdn.tcl; in the
+west margin VSS at x = 2.39 and 4.40 um). Run L5 built the top again from
+the grid on L4's partition views. Global routing overflowed by 2,414 (L4
+2,382), and the router reached 0 faults in nine rounds (1,484 s)::
+
+   L5 rounds   20,461  5,021  3,778  413  145  15  10  10  0
+
+Sign-off run F28 (``signoff run --only ir`` on L5, after the
+threshold-voltage ECO) passes both nets, and the drop fell on VDD too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - F27 (L4)
+     - F28 (L5)
+   * - VDD
+     - 1.82%, 12.7 mV at u_part7
+     - 1.16%, 8.14 mV at clkbuf_feed_2_10_start (85.6, 169.0) um
+   * - VSS
+     - 2.10%, 14.7 mV at clkbuf_1_1__f_clkbuf_tap_2_6_net (4.48, 146.61) um
+     - 1.10%, 7.69 mV at ``clkbuf_regs_10_`` (229.8, 165.5) um
+
+L5 kept L4's placement cell for cell, but its wires differ. After the
+threshold-voltage ECO the flow read setup at SS of -36.2 ps (L4: +4.6 ps)
+on the same path, res_tready to the result register's clock gate
+_31213__leaf5/ENA: the path's wires in the spine came out slower (its six
+stages after the NOR gate took 33 ps more), and the launch reference, a
+port register's clock through the west margin's trunk, 19 ps later. Hold
+read -3.2 ps at SS, -10.6 ps at FF and -7.7 ps at TT, and 182 pins were
+over the slew limit at SS in the flow's finishing report.
+
+The routed repair (E7, E8)
+--------------------------
+
+The wires of the routed top are slower than the global router's estimate:
+place12961/A on L4 read 133.9 ps of slew at global routing and 218.4 ps
+after routing, on a net of 173.6 um (144.8 um on M6) whose extracted
+resistance, 2,851 ohm, is 18% above what the platform's layer figures give
+for its routed lengths (about 2,425 ohm), and whose wire capacitance,
+40.7 fF, is 33% above (about 30.7 fF). The slew limit and hold are
+therefore repaired on the extracted wires, in a stage of their own after
+the threshold-voltage ECO (flow/eco_route_top.tcl, eco-route-top in the
+Makefile): a round at SS (slew with 10% margin, setup by sizing with 25 ps
+of margin, hold with 8 ps), then one at FF (hold), each in a session of its
+own on the extraction of the database before it.
+
+Trials on L4's ECO database:
+
+- The parasitics of the nets that the repair makes are estimated from
+  placement, then the extraction is read for every other net. Without the
+  estimate the new nets had none. With it, repair_design found 372 slew
+  misses, inserted 436 buffers and resized 56 cells, and left none; hold
+  at SS took 3 buffers.
+- ``repair_timing -setup`` with its default moves stopped with a
+  segmentation fault in its buffer removal::
+
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+  With ``-sequence sizeup,vt_swap`` (a session on L5) it resized 92 cells
+  and took the res_tready paths from -36.2 ps to -7.1 ps in the flow's
+  timing (TNS -23.4 ps).
+- E7: the SS round, with the nets of the 495 new, resized and moved cells
+  and those of every cell within 2 um of them (18,408 nets) taken off.
+  ``global_route -end_incremental`` with 5 congestion rounds was still
+  running on one thread after 25 minutes, and E7 was stopped. The global
+  router's default is 50 rounds at every call, -end_incremental too, which
+  explains E6's 95 minutes on the overflow that no round can clear.
+- A plain ``global_route`` on the routed database routes only the nets
+  without wires and keeps the others' guides, which the database holds
+  from the routing stage: 593 nets in 6 s in a test, and the 18,408 of E8
+  in under a minute.
+- E8: the same round with the plain global routing, four threads. The
+  router's first rounds read 24,155 and 2,028 violations, then it stopped
+  in its third with DRT-1231 at u_dist.ready_reg/SI, a pin of a net that
+  kept its wires. The router computes access points only for the pins of
+  the nets that it routes, and its repair had ripped up a kept net beside
+  them. E8 took that cell's three nets off and started again; it was
+  stopped during that second pass to free the cores for F29.
+
+The stage therefore takes off the nets of a cell named by DRT-1231 and
+routes again once; at a second stop it takes every wire off and routes the
+whole top from new global routes, as the routing stage does (no full
+routing of this top has met DRT-1231).

@@ -1100,3 +1100,43 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      -
      - exit 0 in 1,548 s
      -
+   * - L5
+     - conv_top
+     - grid to views with two more M5 strap pairs in each side margin (commit 1046242), L4's partition views
+     - -36.2
+     - -210.0
+     - -3.2 at SS, -10.6 at FF, -7.7 at TT
+     - 2,414
+     - 0 router faults after 9 rounds
+     - 182 slew pins at SS
+     - conv_top_route.rst
+   * - F28
+     - conv_top
+     - signoff run --only ir on L5's build
+     -
+     -
+     -
+     -
+     -
+     - ir passes: VDD 1.16% (8.14 mV), VSS 1.10% (7.69 mV)
+     - conv_top_route.rst
+   * - E7
+     - conv_top
+     - routed repair round at SS on L4's ECO database (scratch), incremental global routing of 18,408 nets
+     -
+     -
+     -
+     -
+     -
+     - 436 slew buffers, 56 resized, 3 hold buffers; stopped after 25 minutes in the incremental global routing
+     - conv_top_route.rst
+   * - E8
+     - conv_top
+     - E7 with a plain global routing of the unwired nets (scratch, four threads)
+     -
+     -
+     -
+     -
+     - 24,155 and 2,028 violations in the first two rounds
+     - DRT-1231 at u_dist.ready_reg/SI in the third round; stopped during the second pass
+     - conv_top_route.rst
