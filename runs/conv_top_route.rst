@@ -947,3 +947,72 @@ The stage therefore takes off the nets of a cell named by DRT-1231 and
 routes again once; at a second stop it takes every wire off and routes the
 whole top from new global routes, as the routing stage does (no full
 routing of this top has met DRT-1231).
+
+The routed repair in F29, and E10
+---------------------------------
+
+F29, ``make signoff`` in a clean clone of 89c9aa8 on a copy of L5's build,
+ran the routed repair as the flow's stage. The SS round found 385 slew
+misses (436 buffers, 63 cells resized), resized 92 cells for setup
+(RSZ-0062: not every setup miss repaired) and added 6 hold buffers; the
+nets of its 587 new, resized and moved cells and of the cells within 2 um
+(20,228 nets) were routed again, to 0 faults in the router's rounds and
+with no DRT-1231. On its extraction at SS setup read -17.4 ps (TNS
+-54.4 ps), hold +10.7 ps, and 47 pins were over the slew limit, worst
+place12953/A at 235.1 ps. At FF hold read -27.2 ps on 214 endpoints; the FF
+round added 222 hold buffers, routed 11,025 nets again, again to 0 faults.
+Sign-off's figures of F29 are in runs/signoff.rst: hold is met at SS and
+TT and misses by 2.2 ps at FF on one endpoint, 53 pins are over the slew
+limit at SS (F26: 181), and setup misses by 46.9 ps at SS on the core
+reset's path from core_pin_rst_n_reg to res_tvalid_reg, where the FF round
+put three hold buffers (hold22245 to hold22247) beside those of the
+global-routing stage, on a path that it could not see miss at SS.
+
+Two causes remained, and the trial branch eco-guides (E10, not merged)
+takes up both:
+
+- The global router of the repair routes the nets without wires in a view
+  that does not count the kept nets' wires. The nets beside the changed
+  cells, 19,126 of the 20,228, lost their guides with their wires and came
+  back in new ones. E10 gives new global routes only to the nets of the
+  changed cells and takes the wires of the nets beside them off after the
+  global routing, so that these are routed again in their old guides.
+- The FF round lists no setup. In E10 the SS round lists the nets of the
+  worst path to every endpoint with less than 40 ps of setup slack at SS
+  (1,883 nets), and the FF round sets them dont_touch.
+
+E10 ran on a copy of L5's build; sign-off run F30 (``--only
+slack,electrical,clocks``) judged it against F29:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F29 (89c9aa8)
+     - F30 (E10)
+   * - setup at SS
+     - -46.9 ps, 7 endpoints (TNS -179.9 ps), reset path
+     - -61.7 ps, 8 endpoints (TNS -422.7 ps), res_tready
+   * - hold
+     - -2.2 ps at FF, 1 endpoint, both modes
+     - met at every corner, both modes
+   * - slew pins at SS, TT, FF
+     - 53, 37, 31
+     - 9, 7, 7
+   * - port registers from the mean at TT, FF
+     - 80.9 ps, 109.5 ps
+     - 77.2 ps, 106.0 ps
+
+E10's worst slew pin shows the third cause. place12953/A is driven over
+net21865 by wire21874, a buffer that the SS round's slew repair put at
+(481, 170) um for a load at (591, 167) um. The global router gave the new
+net a staircase of 233 guide boxes on M2 to M4, and the routed net runs
+20.3 um on M2, 21.8 um on M3, 58.8 um on M4, 9.8 um on M5 and 30.4 um on
+M6 in F29 (235.7 ps), 289.8 ps in F30. In a view without the kept wires
+the global router sees the spine's low layers empty and keeps long new
+nets there. The res_tready paths, whose cells the SS round resized, came
+back 38 ps slower in E10 for the same reason (-7.1 ps estimated before
+routing, -44.9 ps in the flow's timing after it). What would serve: the
+new nets' global routes with the kept wires counted (the incremental mode,
+whose 50 default congestion rounds are what took hours), or the long new
+nets held to M5 and above.
