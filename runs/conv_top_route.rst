@@ -846,8 +846,8 @@ So the routed repair meets DRT-1231 on a clean top too, at scan-enable pins
 among the merge store's registers. Destroying the wires of the nets around
 such pins and routing again was not tried.
 
-The side margins' grid (L5, F28)
---------------------------------
+The side margins' grid (L5, F28, F29)
+-------------------------------------
 
 F27 read 14.7 mV (2.10%) on VSS at clkbuf_1_1__f_clkbuf_tap_2_6_net, one
 of the clock tap buffers (BUFx24) that stand in the west margin at
@@ -869,20 +869,28 @@ the grid on L4's partition views. Global routing overflowed by 2,414 (L4
    L5 rounds   20,461  5,021  3,778  413  145  15  10  10  0
 
 Sign-off run F28 (``signoff run --only ir`` on L5, after the
-threshold-voltage ECO) passes both nets, and the drop fell on VDD too:
+threshold-voltage ECO) passed both nets at 1.16% and 1.10%, but L5's build
+held no partition sign-off report, and the drop check then takes each
+partition at 0 W without a note (F28's VSS.tcl: "u_part0" "0.0"); the
+partitions draw 553.9 mW of the top's 575.7 mW. F28's figures therefore do
+not count. F29, ``make signoff``, runs the top's check after the
+partition's and drew each partition's 69.24 mW:
 
 .. list-table::
    :header-rows: 1
 
    * - net
      - F27 (L4)
-     - F28 (L5)
+     - F29 (L5 with the routed repair)
    * - VDD
      - 1.82%, 12.7 mV at u_part7
-     - 1.16%, 8.14 mV at clkbuf_feed_2_10_start (85.6, 169.0) um
+     - 1.82%, 12.7 mV at u_part7 (588.5, 256.6) um
    * - VSS
      - 2.10%, 14.7 mV at clkbuf_1_1__f_clkbuf_tap_2_6_net (4.48, 146.61) um
-     - 1.10%, 7.69 mV at ``clkbuf_regs_10_`` (229.8, 165.5) um
+     - 1.84%, 12.9 mV at u_part1 (254.0, 82.1) um
+
+The west margin no longer holds the worst point on VSS; both nets now
+peak at the partitions' supply pins, inside the top's 2%.
 
 L5 kept L4's placement cell for cell, but its wires differ. After the
 threshold-voltage ECO the flow read setup at SS of -36.2 ps (L4: +4.6 ps)
@@ -912,7 +920,9 @@ Trials on L4's ECO database:
 
 - The parasitics of the nets that the repair makes are estimated from
   placement, then the extraction is read for every other net. Without the
-  estimate the new nets had none. With it, repair_design found 372 slew
+  estimate the new nets had none (EST-0027, wire load models): in a test on
+  L4, place12961/A, on a new net after the repair, read 12.6 ps of slew,
+  and the driver's net kept the whole old wire's 39.7 fF. With it, repair_design found 372 slew
   misses, inserted 436 buffers and resized 56 cells, and left none; hold
   at SS took 3 buffers.
 - ``repair_timing -setup`` with its default moves stopped with a

@@ -1118,7 +1118,7 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      -
      -
      -
-     - ir passes: VDD 1.16% (8.14 mV), VSS 1.10% (7.69 mV)
+     - ir passes at 1.16% and 1.10%, but with the partitions at 0 W (no partition report in the build), so the figures do not count; F29 reads 1.82% and 1.84%
      - conv_top_route.rst
    * - E7
      - conv_top
@@ -1140,3 +1140,53 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 24,155 and 2,028 violations in the first two rounds
      - DRT-1231 at u_dist.ready_reg/SI in the third round; stopped during the second pass
      - conv_top_route.rst
+   * - F29
+     - both
+     - make signoff in a clean clone of 89c9aa8 (routed repair stage, side-margin grid) on a copy of L5's build
+     - -46.9 (top), +11.0 (partition)
+     - -179.9 (top)
+     - -2.2 at FF, 1 endpoint (top); met at SS and TT; +12.5 (partition)
+     -
+     - 0 router violations, 0 DRC markers in judged rules, LVS clean (top); 0 (partition)
+     - conv_part SIGNOFF PASS (29); conv_top SIGNOFF OPEN (26 passed; slack, clocks, electrical, record open); 53 slew pins at SS; drop 1.82% and 1.84%
+     - signoff.rst
+   * - E9
+     - conv_top
+     - SS round with the nets beside the changed cells in their old guides, on L5's ECO database (scratch)
+     -
+     -
+     -
+     -
+     -
+     - stopped in its router's second round to free the cores; its change went into E10
+     - conv_top_route.rst
+   * - E10
+     - conv_top
+     - routed repair on branch eco-guides (d66734e): new global routes only for the changed nets, FF round kept off 1,883 setup-critical nets, on a copy of L5's build
+     - -44.9
+     - -293.3
+     - +13.8 at SS
+     -
+     - 0 router faults in both rounds
+     - 9 slew pins at SS in the flow's report
+     - conv_top_route.rst
+   * - F30
+     - conv_top
+     - signoff run --only slack,electrical,clocks on E10's build
+     - -61.7
+     - -422.7
+     - met at every corner, both modes
+     -
+     -
+     - 9, 7 and 7 slew pins at SS, TT and FF (worst 289.8 ps); port registers 77.2 ps at TT, 106.0 ps at FF
+     - conv_top_route.rst
+   * - CI22
+     - both
+     - .ci/run in a clean clone of 12df4c5, empty HOME, four cores
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 1,305 s
+     -

@@ -10,34 +10,37 @@ automotive grade, 1.1 GHz at SS (0.63 V, 100 C). The hardened partition
 AXI4-Lite registers, the stream distributor, the result merge and the
 checker.
 
-![conv_top after detailed routing in run L3, with no router fault: eight partitions, the top's logic in the spine and channels, its wires across the partitions on M6 and M7](runs/conv_top_l3.png)
+![conv_top after the routed repair in sign-off run F29, with no router fault: eight partitions, the top's logic in the spine and channels, its wires across the partitions on M6 and M7](runs/conv_top_f29.png)
 
 ## State after release 1.1
 
-The top now routes across the partitions. The partition's abstract blocks
-its M6 only under its own shapes, where it had blocked the whole layer, so
-the top's horizontal wires no longer all crowd into the 12 um spine. The
-top's M5 straps stop short of the partitions' pin edges, and the tree stage
-no longer lets the tree builder copy the control clock's return buffer.
-Runs L3 and L4 rebuilt the top with these changes, and the records are in
-runs/conv_top_route.rst and runs/signoff.rst.
+Run F29 is `make signoff` in a clean checkout of commit 89c9aa8. The top
+now routes across the partitions, its grid has M5 straps of its own in the
+side margins, and a routed repair stage (flow/eco_route_top.tcl) repairs
+the slew limit, setup by sizing and hold on the extracted wires after the
+threshold-voltage ECO. The records are in runs/signoff.rst and
+runs/conv_top_route.rst.
 
-- **conv_part is signed off**: SIGNOFF PASS, 29 checks, in run F25 on
-  R20's layout, which the changes leave as it was.
-- **conv_top routes clean, and is not signed off**: in run F26 on L3 the
-  router's checker, DRC and LVS find nothing (F22: 5,556 router
-  violations, 741 DRC markers, 114 LVS shorts), and the clock slew is
-  38.2 ps (F22: 144.9 ps). Setup misses by 35.4 ps at SS from res_tready
-  to the result register's clock gate, hold by 2.1 to 4.6 ps at every
-  corner, 181 pins exceed the slew limit at SS, two port registers sit
-  95.5 ps from the mean at FF, and VDD drops 7.0% in a rail that the M5
-  change left without vias. L4 fixes that rail (run F27, `signoff run
-  --only` without DRC): VDD 1.82%, VSS 2.10% against 2% at a clock tap
-  buffer in the west margin, setup -18.4 ps, hold -12.9 to -16.6 ps on the
-  merge store's scan paths.
-- F25 to F27 are runs of the sign-off command on the build, not a
-  `make signoff` from a clean checkout, and `make handoff` was not run on
-  them. The release's hand-off views remain those of F22.
+- **conv_part is signed off**: SIGNOFF PASS, 29 checks, in F29 on R20's
+  layout, which the changes leave as it was.
+- **conv_top is not signed off**: SIGNOFF OPEN, 26 checks passed, in F29.
+  Routing, DRC and LVS find nothing, the static drop passes at 1.82% on
+  VDD and 1.84% on VSS (F27: 2.10% on VSS in the west margin), and hold
+  passes at SS and TT. Open, each on its row in `signoff/pending`:
+  - setup at SS, -46.9 ps on 7 endpoints, on the core reset's path to
+    res_tvalid_reg, where the repair's FF round put three hold buffers;
+  - hold at FF, -2.2 ps on one endpoint of the same reset path;
+  - 53 pins over the slew limit at SS (F26: 181), on nets that the repair
+    routed again with long runs on M2 to M4;
+  - two port registers 80.9 ps from the mean at TT and 109.5 ps at FF,
+    behind the delay line of tap 2_0;
+  - the record, which needs a passing run.
+- A trial of the repair on branch eco-guides (E10, sign-off run F30 with
+  `--only`) meets hold at every corner and leaves 9 slew pins, but misses
+  setup by 61.7 ps on the res_tready paths, whose resized cells' nets the
+  global router left on M2 to M4. It is not merged.
+- The project's own checks and `make handoff` of F29 are listed under
+  Targets.
 
 ## Release 1.1
 
@@ -89,21 +92,21 @@ typical-only SRAM views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F22 |
-| hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F22 |
-| setup, conv_top | met at every corner | func SS -35.4 ps (res_tready to the result register's clock gate, 18 of 14,124 endpoints), TT +54.1 ps, FF +107.5 ps; shift met; L4: SS -18.4 ps (F27); release 1.1: -53.6 ps (F22) | F26 |
-| hold, conv_top | met at every corner | SS -4.6 ps (1 endpoint), TT -2.1 ps (2), FF -4.3 ps (17, scan paths); the same in shift mode; L4: -16.6, -12.9 and -15.6 ps (F27); release 1.1: FF -33.6 ps (F22) | F26 |
-| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -36.8 ps (TNS -287.9), hold -4.8 ps; func FF setup +92.8 ps, hold -4.5 ps (TNS -40.5); shift SS met (hold +5.7 ps); shift FF hold -4.5 ps (TNS -30.3); F22 on R24: -60.3 ps and -33.6 ps | L3 |
+| setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F29 |
+| hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F29 |
+| setup, conv_top | met at every corner | func SS -46.9 ps (core_pin_rst_n_reg to res_tvalid_reg, 7 of 14,124 endpoints, TNS -179.9 ps), TT +62.2 ps, FF +117.3 ps; shift met; F26: -35.4 ps; release 1.1: -53.6 ps (F22); E10 trial: -61.7 ps (F30) | F29 |
+| hold, conv_top | met at every corner | SS +23.1 ps, TT +15.3 ps, FF -2.2 ps (1 endpoint, core_pin_rst_n_reg to u_clkrst.core_tree_n_reg), the same in shift mode; F26: -4.6, -2.1 and -4.3 ps; release 1.1: FF -33.6 ps (F22); E10 trial: met (F30) | F29 |
+| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -47.5 ps (TNS -541.0), hold +23.1 ps; func FF setup +102.7 ps, hold -2.2 ps (1 endpoint); shift SS met (hold +21.8 ps); shift FF hold -2.2 ps; best before: L3, setup -36.8 ps | F29 |
 | derated timing (cells 1.092/0.95, nets 1.05/0.95, memories 1.144/0.90) | met at SS and FF, both modes | conv_part met (setup +11.0 ps, hold +12.5 ps); conv_top func SS setup -54.0 ps (1 endpoint), FF hold -33.6 ps (105); flat func SS setup -60.3 ps (44), FF hold -33.6 ps (105) | F22 |
-| routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | 0 router violations, 0 DRC markers in judged rules, LVS clean (F26 on L3); routing and LVS clean on L4 (F27, DRC not run); release 1.1: 5,556 violations, 741 markers, 114 shorts (F22) | F26 |
-| other checks, conv_top | pass | lock, design, size, structure, equiv, bench, grid, parasitics, placement, crossings, corners, coverage, rtl, macros, power, exceptions, constrained, sdc, gatesim (24 of 24), mutants, levels and goals pass | F26 |
-| clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 698.9 ps, control clock 696.8 ps (F22: 771.7 and 749.9 ps); partition alone 206.6 ps mean from its pin (F22) | L3 |
-| clock skew, flat at SS | 100 ps across the hierarchy | core clock 101.6 ps, control clock 131.2 ps (F22: 163.9 and 157.6 ps); partition alone 71.6 ps (its 60 ps share in the specification) and port registers 24.2 ps from the mean (F22) | L3 |
-| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | port registers within at SS, 67.2 ps at TT and 95.5 ps at FF (2 of 211: ctrl_phase_reg and core_pin_rst_n_reg, behind the delay line of tap 2_0); clock slew 38.2 ps at TT (F22: 144.9 ps) | F26 |
-| slew and capacitance | within the limits | conv_part: 0 pins over, worst 148.5 ps at SS (F22); conv_top: 181 pins over at SS, 86 at TT, 74 at FF, worst 213.4 ps (F26); 187 at SS on L4 (F27) | F26 |
+| routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | 0 router violations, 0 DRC markers in judged rules, LVS clean; release 1.1: 5,556 violations, 741 markers, 114 shorts (F22) | F29 |
+| other checks, conv_top | pass | lock, design, size, structure, equiv, bench, grid, parasitics, placement, crossings, corners, coverage, rtl, macros, power, ir, exceptions, constrained, sdc, gatesim (24 of 24), mutants, levels and goals pass | F29 |
+| clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 723.6 ps, control clock 729.1 ps (L3: 698.9 and 696.8 ps; F22: 771.7 and 749.9 ps); partition alone 180.5 to 266.1 ps from its pin | F29 |
+| clock skew, flat at SS | 100 ps across the hierarchy | core clock 113.5 ps, control clock 134.5 ps (L3: 101.6 and 131.2 ps); partition alone 81.1 ps (its 60 ps share in the specification) and port registers 24.2 ps from the mean | F29 |
+| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | port registers within at SS, 80.9 ps at TT and 109.5 ps at FF (2 of 211: ctrl_phase_reg and core_pin_rst_n_reg, behind the delay line of tap 2_0); clock slew 37.6 ps at TT (F22: 144.9 ps) | F29 |
+| slew and capacitance | within the limits | conv_part: 0 pins over, worst 148.5 ps at SS; conv_top: 53 pins over at SS, 37 at TT, 31 at FF, worst 235.7 ps (F26: 181 at SS; E10 trial: 9, F30) | F29 |
 | clock slew, conv_part | 60 ps at TT | 44.8 ps | F22 |
-| clock wires over 25 um on trunk layers | every one | conv_part 0 of 10 off M5 and M6; conv_top 0 of 78 off M6 and M7 | L3 |
-| static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 6.53 mV on VDD (sign-off 0.933% of 0.7 V, pass, F22 and F25); conv_top on L4 12.7 mV on VDD (1.82%, pass) and 14.7 mV on VSS (2.10%, fail, at a clock tap buffer in the west margin, F27); L3 read 7.0% on VDD (F26) | F27 |
+| clock wires over 25 um on trunk layers | every one | conv_part 0 of 10 off M5 and M6; conv_top 0 of 73 off M6 and M7 | F29 |
+| static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 6.53 mV on VDD (sign-off 0.933% of 0.7 V, pass); conv_top 12.7 mV on VDD (1.82%, pass) and 12.9 mV on VSS (1.84%, pass), both at partitions' supply pins, 0.3 mV over the top's share; F27 read 14.7 mV on VSS in the west margin (2.10%, fail) | F29 |
 | throughput at 32 channels | at most 33 cycles a group | 33.0 (19.7 at 16 channels) | F22 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
 | bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases at both levels; lines and branches 100% | F22 |
@@ -111,14 +114,14 @@ typical-only SRAM views, so it is an estimate.
 | mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20; survivors 17 and 90 proved equivalent under the specification's rules (Q2); 24, 94, 107 and 108 are listed misses (runs/bench.rst) | F22 |
 | gate-level bench | all runs pass | 24 of 24 at each level | F22 |
 | netlist against RTL | equal | equal at both levels (equiv and rtl pass) | F22 |
-| SLVT share | at most 32% of cells | 2.5% conv_part, 8.2% conv_top, 2.8% over the hierarchy | L3 |
-| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | F22 |
-| partition utilization at global placement | 53% | 54.1% (check band 53 to 60) | F22 |
-| scan chains | at most 1,500 flops, each shifts | 12 a partition (1,211 or 1,212 flops), 4 at the top (1,438 or 1,439); the routed netlists shift through 12 of 12 and 100 of 100 chains | F22 |
-| four-state run after reset | no control output unknown | 20 of 20 checks pass | F22 |
+| SLVT share | at most 32% of cells | 2.5% conv_part, 8.6% conv_top, 2.8% over the hierarchy | F29 |
+| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | F29 |
+| partition utilization at global placement | 53% | 54.1% (check band 53 to 60) | F29 |
+| scan chains | at most 1,500 flops, each shifts | 12 a partition (1,211 or 1,212 flops), 4 at the top (1,438 or 1,439); the routed netlists shift through 12 of 12 and 100 of 100 chains | F29 |
+| four-state run after reset | no control output unknown | 20 of 20 checks pass | F29 |
 | cells | corrected plan: 69,256 a partition, 19,725 of the top's own, 573,773 in all at synthesis (S6) | 82,054 a partition and 30,902 at the top after routing, 687,334 over the hierarchy | F22 |
 | die | 2:1 rectangle, at most 234,100 um2 (partition 25,300) | 676.56 x 338.28 um (228,866 um2), partition 157.14 um square (24,693 um2) | F22 |
-| power at TT, workload | estimate | 69.2 mW a partition (F25), 575.6 mW at the top with the partitions (553.9 mW of it in the partitions, each SRAM taken at 2 mW) | F26 |
+| power at TT, workload | estimate | 69.2 mW a partition, 575.7 mW at the top with the partitions (553.9 mW of it in the partitions, each SRAM taken at 2 mW) | F29 |
 
 ## RTL freeze
 
