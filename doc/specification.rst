@@ -1282,8 +1282,8 @@ the regular M5 pitch crosses them with one pair only, at the die edge; each
 side margin carries two more M5 pairs, a third and two thirds of the way
 across it. Without them the clock tap buffers in the west margin drew
 their current along 4 um of rail, and VSS dropped 14.7 mV there (run
-F27); with them the top drops 8.14 mV on VDD and 7.69 mV on VSS (run
-F28).
+F27); with them the top's worst points on both nets lie at the partitions'
+supply pins, 12.7 mV on VDD and 12.9 mV on VSS (run F29).
 
 The static IR-drop limit of 3% at 0.63 V is shared between the levels,
 because their drops add. The partition gets 1% (6.3 mV) from its M6 pins to
