@@ -194,7 +194,11 @@ numpy, pytest and docutils.
   buffers that serve one failing register alone in RVT for useful skew,
   and swaps the cells of FF hold misses to RVT where SS setup has 120 ps
   of room, in five sessions that apply one swap list to the routed
-  database. A routed repair stopped with DRT-1231 in run F18. The
+  database. The top's routed repair (flow/eco_route_top.tcl) follows: a
+  round at SS for the slew limit, setup by sizing and hold, and one at FF
+  for hold, each on the extraction of the database before it, routing
+  again only the nets of the changed cells and of the cells beside them,
+  and the whole top after two DRT-1231 stops. The
   finishing stage swaps the drivers of any pin still over the slew limit
   to their SLVT twins, which changes no wire (flow/slew_twins.tcl).
 - runs/signoff.csv holds the figures that `signoff run --record` wrote in
