@@ -78,7 +78,8 @@ section above says.
 - `make handoff` in F22 collected the hand-off views of both levels
   (35 files and a manifest naming commit 41f7d14), the clock-layer
   reports and the aging-derated timing at SS and FF in both modes, and
-  failed on the top's clock wires, its only failing gate (the derated timing is reported, not judged).
+  failed on the top's clock wires, its only failing gate (the derated
+  timing is reported, not judged).
 - The project's own checks in F22: the partition's clock wires, the
   floorplan figures, the SLVT share, the scan shift of every chain of both
   levels and the four-state run pass; flat timing, flat clock insertion
