@@ -46,12 +46,20 @@ proc cap_transitions {text cap_ps} {
   return $result
 }
 
+# The clock gate's rising arc carries the condition ENA + !ENA * SE. With scan_en held at 1 the timer turned that arc
+# off, so shift-mode sessions saw no clock behind any gate and repaired no hold there. Sign-off times the arc in
+# every mode, so the flow's copy drops the condition.
+proc drop_gate_condition {text} {
+  regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+  return $text
+}
+
 proc write_graded {path out cap_ps} {
   set name [file rootname [file tail $path]]
   if {![string match *.lib $name]} {
     set name [file tail $path]
   }
-  set text [cap_transitions [read_liberty_text $path] $cap_ps]
+  set text [drop_gate_condition [cap_transitions [read_liberty_text $path] $cap_ps]]
   set channel [open $out/lib/$name w]
   fconfigure $channel -translation binary
   puts -nonewline $channel $text
