@@ -46,7 +46,7 @@ First review
        partition's syndrome, over the 12-cycle limit.
      - high
      - All partitions run each pixel command in the same cycle. The verdict
-       path is 6 cycles with one spine stage.
+       path is 4 cycles with one spine stage.
      - RTL assertion on verdict latency, placed timing of the spine
      - assertion held in every run of B1; spine timing in P2
    * - R4
@@ -91,8 +91,8 @@ First review
      - A replay ordered about 20 cycles into the next pixel costs about 52
        cycles, not one pixel period.
      - medium
-     - The cost is stated (about CIN + 20 cycles) and the feature stream is
-       held for it.
+     - The cost is stated (Specification, section Replay) and the feature stream
+       is held for it.
      - test=replay16, test=residue
      - pass (B1)
    * - R9

@@ -42,16 +42,16 @@ control edges, like the other AXI4-Lite inputs, and must be driven on
 control edges with the same timing. Each reset must be held low for at
 least 16 core cycles. The edge that samples a reset low is its first reset
 edge (a core edge for rst_n, a control edge for axil_aresetn). From the
-second core cycle after that edge until up to 8 core cycles after the reset
-rises, feat_tready and wgt_tready are low. res_tvalid is low from the third
-core cycle after the first reset edge of rst_n, so a result beat can still
-transfer on the two core edges that follow that edge, and it stays low
-after the release until the first beat of a new frame. From the control
-edge after the first reset edge of axil_aresetn, until the first control
-edge after its reset has left the register block, axil_awready,
-axil_wready and axil_arready are low and axil_bvalid and axil_rvalid are
-low. A transfer in the first cycles of a reset, before these readies fall,
-is lost.
+second core cycle after that edge until up to 7 core cycles after the
+first edge that samples the reset high, feat_tready and wgt_tready are
+low. res_tvalid is low from the third core cycle after the first reset
+edge of rst_n, so a result beat can still transfer on the two core edges
+that follow that edge, and it stays low after the release until the first
+beat of a new frame. From the control edge after the first reset edge of
+axil_aresetn, until the first control edge after its reset has left the
+register block, axil_awready, axil_wready and axil_arready are low and
+axil_bvalid and axil_rvalid are low. A transfer in the first cycles of a
+reset, before these readies fall, is lost.
 
 A core reset alone (rst_n) clears every core-domain state: the frame in
 flight is dropped, no result beat of it leaves after the second core edge
@@ -67,7 +67,8 @@ A control reset alone (axil_aresetn) returns every register to its reset
 value and empties the error log and the recompute queue. The core domain
 is not reset: a frame in flight completes with the configuration that
 was loaded at its start, but no new frame starts until CTRL.EN is set
-again. Errors found while the control domain is in reset are lost.
+again. Errors found while the control domain is in reset are lost to the
+registers, but res_tuser still flags them.
 
 Streams
 -------
@@ -172,7 +173,10 @@ NCH. A mismatch sets STATUS.WGT_ERR; the packet always ends by its count.
 A packet whose set is in use by a frame in flight (its tap set or its
 pointwise set) is held: wgt_tready stays low after the header until
 that frame has passed every verdict. A set that is not in use loads
-while a frame runs. A tap channel costs the running frame one core
+while a frame runs. The port takes pointwise beats at up to one a cycle.
+Tap channels are paced: with no frame running the port takes about one
+every 12 core cycles (a set of 32 channels in about 370), and while a
+frame runs one for each pixel command, which costs the frame one core
 cycle. Every packet that a frame uses must have been accepted before the
 frame's first feature beat, because the unit does not check that a set
 has finished loading.
@@ -189,8 +193,9 @@ output channel o of pixel (r, 30k + j). Groups leave in order, j = 0 to
 the frame.
 
 res_tuser is high on every beat of a group that failed its verdict twice
-and was delivered uncorrected, and on the first beat that leaves after a
-tile-end fault has been logged.
+and was delivered uncorrected, and on the first result beat presented after
+the checker has found a tile-end fault. Up to two beats that already wait
+at the port leave before it.
 
 The unit computes a group only once it has room to hold all C beats of
 it, so res_tready may be held low for any time without loss. A core reset
@@ -215,12 +220,15 @@ first result beat of row 1 to that of the last row) is:
      - 33.0
      - the partitions, which start a pixel every CIN + 1 cycles
    * - 16
-     - 19.7
+     - 19.8
      - the merge, which holds three groups, so a group is issued only
        when the oldest group before it has left
 
-Both figures come from the testbench in run M6 (test=workload, and the
-fault-free play of test=replay16). Other channel counts are not measured.
+The figure at CIN = 32 comes from the testbench in run M6 (test=workload).
+At CIN = 16 every third row takes 6 cycles more than the two before it, so
+the period stays below 19.8 for any height and reads 19.70 over the four
+rows of test=replay16 in the same run. Other channel counts are not
+measured.
 
 Between frames the unit adds the frame guard. The first beat of a new
 frame is accepted only once every result group of the previous frame has
@@ -291,7 +299,9 @@ those of every later group computed so far are dropped, the unit
 recomputes from that group on, and the feature stream is held while it
 does. The stream order of results is kept. COUNT.REPLAYS counts each
 replay. A replayed group that fails again is delivered with res_tuser
-high and counted in COUNT.UNCORRECTED; it is not replayed again.
+high and counted in COUNT.UNCORRECTED; it is not replayed again. Only the
+partitions that reported the second failure record the group's column as
+uncorrected.
 
 Checksums of a pixel (V, the segment accumulator, the tap check and the
 tile's column sums) take effect only when its group passes or is
@@ -300,7 +310,7 @@ delivered uncorrected, so a corrected fault leaves no trace in them.
 At the end of each tile the checker crosses the tile's results and, when
 any check failed, writes one entry into the error log and one into the
 recompute queue, raises irq (when CTRL.IRQ_EN is 1), and flags res_tuser
-on the next result beat. The entry's kind is the first that applies:
+(section Result stream). The entry's kind is the first that applies:
 
 .. list-table::
    :header-rows: 1
@@ -366,10 +376,10 @@ AXI4-Lite
 
 The port runs on the control clock. It accepts one write (address and
 data, in either order or together) and one read at a time, and answers
-OKAY for every address, reading 0 at an unmapped one. wstrb is ignored:
-every write writes all 32 bits. When a write and a read meet on one
-register in the same control cycle, the read is served first and returns
-the value before the write.
+OKAY for every address, reading 0 at an unmapped one. Address bits [1:0]
+are ignored. wstrb is ignored: every write writes all 32 bits. When a
+write and a read meet on one register in the same control cycle, the read
+is served first and returns the value before the write.
 
 Registers
 ---------
@@ -412,7 +422,7 @@ Registers
      - oldest entry: [31] VALID, [4] TAP_SET, [1:0] PW_SET
    * - 0x18
      - POP
-     - wo
+     - wo, reads 0
      - [0] removes the oldest error-log entry, [1] the oldest recompute
        entry; no effect on an empty queue
    * - 0x1C
@@ -433,21 +443,33 @@ Registers
      - ro
      - [31:8] 0x454301, [7:0] C
 
+Every field except ID and STATUS.BUSY resets to 0. Bits outside the
+listed fields read 0, and every rw field reads back as written, also a
+value that acts as another.
+
+BUSY rises within 5 core cycles after the frame's first feature beat has
+transferred, or after the frame guard ends when that beat has waited for
+it. It falls once the frame's last group has passed its verdict, when up
+to 3C + 2 = 38 result beats of the frame may still wait at the port, and a
+core reset drops them. FEAT_TLAST_ERR is set by the time the frame's last
+result beat has left, WGT_ERR within 5 core cycles after the beat.
+
 The error log and the recompute queue hold four entries each. An entry
 that finds its queue full is dropped and sets LOG_OVF or RQ_OVF. Entries
-appear in ERR_LOG0, ERR_LOG1 and RECOMPUTE at most 8 core cycles plus one
-control cycle after the tile's last group has passed its verdict and the
-tile's column check has ended.
+appear in ERR_LOG0, ERR_LOG1 and RECOMPUTE at most 10 x CIN + 6 core
+cycles after the last beat of the tile's last group has left. Entries of
+tiles that end together are logged in ascending PART.
 
 Fault injection
 ~~~~~~~~~~~~~~~
 
 FAULT drives a fault into partition PART. With PERSIST at 0 it strikes
-once, at the first match after ARM rises; with PERSIST at 1 it strikes
-at every match while ARM is 1. Clearing ARM ends it. A match is the
-pixel at output column COL of the partition's stripe (image column
-30 x PART + COL, in any row) and channel CHAN, except where noted. CHAN
-must be below CIN for the sites that name an input channel.
+once, at the first match after ARM rises, after PART changes while
+ARM is 1, or after a core reset, and ARM stays 1 after the strike. With
+PERSIST at 1 it strikes at every match while ARM is 1. Clearing ARM ends
+it. A match is the pixel at output column COL of the partition's stripe (image
+column 30 x PART + COL, in any row) and channel CHAN, except where noted.
+CHAN must be below CIN for the sites that name an input channel.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +500,12 @@ must be below CIN for the sites that name an input channel.
      - the segment accumulator of channel CHAN has bit BIT inverted as
        the pixel's E[CHAN] is added
      - segment check
+
+Sites 2 and 3 strike as the weight is written and sites 4 and 5 as the
+pixel's checksums are committed, after its verdict. FAULT must therefore
+stay unchanged for 60 core cycles after the packet's last beat (sites 2
+and 3) or 26 after the frame's last result beat (sites 4 and 5), because
+a change before then cancels the strike.
 
 Scan
 ----
