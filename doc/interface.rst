@@ -376,10 +376,12 @@ AXI4-Lite
 
 The port runs on the control clock. It accepts one write (address and
 data, in either order or together) and one read at a time, and answers
-OKAY for every address, reading 0 at an unmapped one. Address bits [1:0]
-are ignored. wstrb is ignored: every write writes all 32 bits. When a
-write and a read meet on one register in the same control cycle, the read
-is served first and returns the value before the write.
+OKAY for every address, reading 0 at an unmapped one. No read address is
+taken while a read response waits for rready, and no write address or data
+while a write response waits for bready. Address bits [1:0] are ignored.
+wstrb is ignored: every write writes all 32 bits. When a write and a read
+meet on one register in the same control cycle, the read is served first
+and returns the value before the write.
 
 Registers
 ---------
@@ -448,8 +450,7 @@ listed fields read 0, and every rw field reads back as written, also a
 value that acts as another.
 
 BUSY rises within 5 core cycles after the frame's first feature beat has
-transferred, or after the frame guard ends when that beat has waited for
-it. It falls once the frame's last group has passed its verdict, when up
+transferred. It falls once the frame's last group has passed its verdict, when up
 to 3C + 2 = 38 result beats of the frame may still wait at the port, and a
 core reset drops them. FEAT_TLAST_ERR is set by the time the frame's last
 result beat has left, WGT_ERR within 5 core cycles after the beat.

@@ -113,6 +113,18 @@ the tail. Stripe column 0 of partition 0 and column 31 of partition 7 are
 padding, marked by cfg_pad_left and cfg_pad_right, and padding rows are
 marked in each command. No padding is sent.
 
+A frame starts at the feature port. Between frames feat_tready rises only
+when the previous frame has passed its last verdict and the 31-cycle guard,
+CTRL.EN is 1 and no packet into one of LAYER's sets is under way, so the
+beat it takes is always the first beat of a frame. On the next edge, when
+that beat leaves the pin register, conv_dist raises frame_busy (STATUS.BUSY)
+and loads the frame registers with LAYER and HEIGHT as they stood on the
+edge that took the beat. A port counter then passes exactly 240 x G x H
+beats and holds feat_tready low after the last one until the frame guard
+of this frame has passed. CTRL.EN is tested for the first beat only, so a
+frame whose first beat has been taken completes after CTRL.EN is cleared or
+a control reset.
+
 Weight and result streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -352,7 +364,11 @@ row check compares against sums that never pass through the weight memory.
 
 A packet into a set that the frame in flight uses waits after its header
 until that frame has passed every verdict. Packets into other sets load
-while the frame runs.
+while the frame runs. The hold applies to any packet whose payload has not
+begun when a frame starts, including a header taken on the edge of the
+frame's first beat. A header taken one edge before a possible first beat
+cannot be seen in time, so its payload waits one cycle, which lets the hold
+act first.
 
 Memories
 --------
@@ -761,8 +777,10 @@ The divider is a toggle flop on core_clk that drives the enable of a
 cell_clkgate, whose output is ctrl_clk. The gate passes every second high
 phase of core_clk, so ctrl_clk is high for 454.5 ps of its 1,818 ps period
 (edges 1, 2 and 5 of clk in the constraints). A clock's uncertainty
-applies to every path that it captures. A second flop equal to the toggle
-drives ctrl_phase. The two domains are synchronous and every path between
+applies to every path that it captures. Two more flops, phase for the core
+and ctrl_phase at the pin, take the divider's next value on every core edge,
+so they equal the divider one edge after power-up whatever state the three
+flops come up in. The two domains are synchronous and every path between
 them is an ordinary single-cycle path. A core event for conv_regs is held
 until a control edge has taken it, and a control strobe is acted on once, in
 the core cycle that ends on a control edge.

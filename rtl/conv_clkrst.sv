@@ -48,14 +48,16 @@ module conv_clkrst (
   // the control clock ticks, and the forced run after a load lets it tick.
   // A load right after a load is skipped, so resets that start in two
   // consecutive cycles still stretch one control cycle by one core cycle only.
+  // The copies follow the divider rather than their own state, so flops that
+  // power up unequal agree after one core edge even when no load comes.
   assign divider_run = ((core_pin_n | ~core_tree_n) & (ctrl_pin_n | ~ctrl_pin_last_n)) | divider_loaded;
 
   always_ff @(posedge clk) begin
     if (divider_run) begin
       divider_loaded <= 1'b0;
       divider <= ~divider;
-      phase <= ~phase;
-      ctrl_phase <= ~ctrl_phase;
+      phase <= ~divider;
+      ctrl_phase <= ~divider;
     end else begin
       divider_loaded <= 1'b1;
       divider <= 1'b0;

@@ -178,6 +178,7 @@ module conv_dist
   logic [4:0] frame_pw_shift;
   logic [9:0] frame_height_m1;
   logic [5:0] frame_spacing_m1;
+  logic [9:0] frame_row_m1;
   logic [4:0] start_guard;
   logic [5:0] channels_q;
 
@@ -188,6 +189,11 @@ module conv_dist
   logic head_valid;
   logic [64:0] head;
   logic [$clog2(SKID_DEPTH+1)-1:0] skid_count;
+  logic first_beat;
+  logic port_open;
+  logic port_more;
+  logic [9:0] port_beats;
+  logic [9:0] port_rows;
 
   // stream order
   order_t order;
@@ -203,7 +209,6 @@ module conv_dist
   logic step_end;
   logic row_end;
   logic frame_end;
-  logic can_start;
   logic dispatch;
   logic start_now;
   logic [9:0] rows_done;
@@ -289,6 +294,40 @@ module conv_dist
 
   assign channels_q = {1'b0, groups_q, 3'd0} + 6'd8;
 
+  // beats a row at CIN = 8 x (groups + 1), less one
+  function automatic logic [9:0] row_beats_m1(input logic [1:0] groups_m1);
+    return 10'(240 * (int'(groups_m1) + 1) - 1);
+  endfunction
+
+  // frame start at the port
+  // A frame starts on the edge that takes its first beat into the pin
+  // register. Between frames the port opens only once the previous frame
+  // has passed its last verdict and the guard, with CTRL.EN set and no
+  // packet loading into LAYER's sets, so whatever it takes is a first beat.
+  assign first_beat = pin_valid & ~frame_busy;
+  assign port_open = ~frame_busy & en_q & (start_guard == '0) & ~wgt_start_block;
+
+  // Beats still due at the port, the one in the pin register and the one
+  // that tready may take on this edge counted off.
+  assign port_more = (port_rows != '0) | (port_beats > 10'(pin_valid) + 10'(feat_tready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_beats <= '0;
+      port_rows <= '0;
+    end else if (first_beat) begin
+      port_beats <= row_beats_m1(groups_q);
+      port_rows <= (height_q < 10'd2) ? 10'd1 : height_q - 1'b1;
+    end else if (pin_valid) begin
+      if (port_beats == '0) begin
+        port_beats <= frame_row_m1;
+        port_rows <= port_rows - 1'b1;
+      end else begin
+        port_beats <= port_beats - 1'b1;
+      end
+    end
+  end
+
   // feature pin register and skid buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,7 +336,7 @@ module conv_dist
     end else begin
       pin_valid <= feat_tvalid & feat_tready;
       feat_tready <= stream_ready & (skid_count + pin_valid <= ($clog2(SKID_DEPTH+1))'(SKID_DEPTH - 2))
-                   & (en_q | (frame_busy & (rows_done != frame_height)));
+                   & (frame_busy ? port_more : (pin_valid | port_open));
     end
     pin_data <= feat_tdata;
     pin_last <= feat_tlast;
@@ -328,9 +367,8 @@ module conv_dist
 
   // dispatch of one feature beat
   assign slots_free = ~|(slot_busy & target_slots);
-  assign can_start = ~frame_busy & en_q & (start_guard == '0) & ~wgt_start_block;
-  assign dispatch = head_valid & ((frame_busy & ~stream_done) | can_start) & slots_free & ~replay_hold;
-  assign start_now = dispatch & ~frame_busy;
+  assign dispatch = head_valid & frame_busy & ~stream_done & slots_free & ~replay_hold;
+  assign start_now = first_beat;
 
   assign step_end = ~order.tail & (order.part == 3'(PARTS - 1)) & (order.grp == frame_groups_m1);
   assign row_end = order.tail & (order.grp == frame_groups_m1);
@@ -401,12 +439,13 @@ module conv_dist
         frame_busy <= 1'b0;
       // the partitions may still be retiring the last row, so the next frame waits
       if (release_now && v_last)
-        start_guard <= 5'(START_GUARD);
+        start_guard <= 5'(START_GUARD - 1);
       else if (start_guard != '0)
         start_guard <= start_guard - 1'b1;
     end
     if (start_now) begin
       frame_groups_m1 <= groups_q;
+      frame_row_m1 <= row_beats_m1(groups_q);
       frame_tap_set <= tap_set_q;
       frame_pw_set <= pw_set_q;
       frame_dw_shift <= dw_shift_q;
@@ -561,6 +600,8 @@ module conv_dist
     .wgt_tlast         (wgt_tlast),
     .wgt_tready        (wgt_tready),
     .frame_busy        (frame_busy),
+    .frame_first       (first_beat),
+    .start_window      (feat_tready & ~frame_busy),
     .frame_tap_set     (frame_tap_set),
     .frame_pw_set      (frame_pw_set),
     .pw_sets_checked   (pw_sets_checked),

@@ -75,6 +75,11 @@ module conv_regs
   logic ar_take;
   logic write_fire;
   logic read_fire;
+  logic aw_next;
+  logic w_next;
+  logic b_next;
+  logic ar_next;
+  logic r_next;
 
   logic irq_en;
   logic [15:0] count_replays;
@@ -150,7 +155,11 @@ module conv_regs
   assign aw_take = axil_awvalid & axil_awready;
   assign w_take = axil_wvalid & axil_wready;
   assign write_fire = aw_full & w_full & ~axil_bvalid;
+  assign aw_next = (aw_full & ~write_fire) | aw_take;
+  assign w_next = (w_full & ~write_fire) | w_take;
+  assign b_next = write_fire | (axil_bvalid & ~axil_bready);
 
+  // no new write while a response waits
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n || !ctrl_pin_rst_n) begin
       aw_full <= 1'b0;
@@ -159,14 +168,11 @@ module conv_regs
       axil_wready <= 1'b0;
       axil_bvalid <= 1'b0;
     end else begin
-      aw_full <= (aw_full & ~write_fire) | aw_take;
-      w_full <= (w_full & ~write_fire) | w_take;
-      axil_awready <= ~((aw_full & ~write_fire) | aw_take);
-      axil_wready <= ~((w_full & ~write_fire) | w_take);
-      if (write_fire)
-        axil_bvalid <= 1'b1;
-      else if (axil_bready)
-        axil_bvalid <= 1'b0;
+      aw_full <= aw_next;
+      w_full <= w_next;
+      axil_awready <= ~(aw_next | b_next);
+      axil_wready <= ~(w_next | b_next);
+      axil_bvalid <= b_next;
     end
     if (aw_take)
       write_addr <= axil_awaddr[7:2];
@@ -179,19 +185,21 @@ module conv_regs
   // read channel
   assign ar_take = axil_arvalid & axil_arready;
   assign read_fire = ar_full & ~axil_rvalid;
+  assign ar_next = (ar_full & ~read_fire) | ar_take;
+  assign r_next = read_fire | (axil_rvalid & ~axil_rready);
 
+  // An address is taken only with no response waiting, so it fires on the
+  // next control edge, together with a write taken beside it, and reads
+  // the value before that write.
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n || !ctrl_pin_rst_n) begin
       ar_full <= 1'b0;
       axil_arready <= 1'b0;
       axil_rvalid <= 1'b0;
     end else begin
-      ar_full <= (ar_full & ~read_fire) | ar_take;
-      axil_arready <= ~((ar_full & ~read_fire) | ar_take);
-      if (read_fire)
-        axil_rvalid <= 1'b1;
-      else if (axil_rready)
-        axil_rvalid <= 1'b0;
+      ar_full <= ar_next;
+      axil_arready <= ~(ar_next | r_next);
+      axil_rvalid <= r_next;
     end
     if (ar_take)
       read_addr <= axil_araddr[7:2];

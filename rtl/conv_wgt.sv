@@ -10,6 +10,8 @@ module conv_wgt (
   output logic        wgt_tready,
 
   input  logic        frame_busy,
+  input  logic        frame_first,
+  input  logic        start_window,
   input  logic        frame_tap_set,
   input  logic [1:0]  frame_pw_set,
   input  logic [3:0]  pw_sets_checked,
@@ -64,6 +66,8 @@ module conv_wgt (
   logic error;
   logic packet_end;
   logic set_in_use;
+  logic payload_waits;
+  logic start_wait;
   logic tap_ok;
   logic want;
   logic want_after;
@@ -128,9 +132,17 @@ module conv_wgt (
 
   // a packet into a set of the frame in flight waits after its header
   // the column engines read a frame's pointwise set until its last tile is checked
+  // A frame whose first beat is in the feature pin register loads LAYER's sets on this edge.
   assign set_in_use = (frame_busy & (next_kind_tap ? (next_set[0] == frame_tap_set) : (next_set == frame_pw_set)))
+                    | (frame_first & (next_kind_tap ? (next_set[0] == layer_tap_set) : (next_set == layer_pw_set)))
                     | (~next_kind_tap & pw_sets_checked[next_set]);
-  assign next_hold = next_in_packet & set_in_use & (hold | header_now);
+  assign payload_waits = (next_chan == '0) & ~next_half;
+  assign next_hold = next_in_packet & set_in_use & (hold | payload_waits);
+
+  // A header taken on the edge before a frame's first feature beat is seen
+  // only after that beat. Its payload waits one cycle, so the hold above can
+  // still act before the first payload beat.
+  assign start_wait = header_now & start_window;
 
   // at most one tap channel per command period, and one per TAP_GAP cycles
   // without a frame, so the partition never holds more than its two channels
@@ -139,7 +151,7 @@ module conv_wgt (
   always_comb begin
     if (!next_in_packet)
       want = 1'b1;
-    else if (next_hold)
+    else if (next_hold || start_wait)
       want = 1'b0;
     else if (!next_kind_tap || next_half)
       want = 1'b1;
@@ -197,15 +209,7 @@ module conv_wgt (
     out_last <= ~kind_tap & (chan == last_chan);
   end
 
-  // No frame starts while a packet loads into one of its sets. The guard is
-  // registered to keep it off the intake's dispatch path, so it acts one cycle
-  // late, and the rule that a frame's packets are in before its first beat covers that cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      start_block <= 1'b0;
-    else
-      start_block <= (pin_valid & ~in_packet)
-                   | (in_packet & (kind_tap ? (set[0] == layer_tap_set) : (set == layer_pw_set)));
-  end
+  // no frame starts while a packet into one of LAYER's sets is under way
+  assign start_block = next_in_packet & (next_kind_tap ? (next_set[0] == layer_tap_set) : (next_set == layer_pw_set));
 
 endmodule
