@@ -24,7 +24,7 @@ class Frame:
 
 class Case:
     def __init__(self, name, seed, frames, fault=None, irq=False, asymmetric=False, junk=False,
-                 reload=False):
+                 reload=False, pointwise_counts=None):
         self.name = name
         self.seed = seed
         self.frames = frames
@@ -33,6 +33,7 @@ class Case:
         self.asymmetric = asymmetric
         self.junk = junk
         self.reload = reload
+        self.pointwise_counts = pointwise_counts
 
 
 def fault_word(site, part, chan, col, bit, persist=0):
@@ -70,7 +71,10 @@ CASES = [
 # load only once frame 0 is checked. "replay_taps" loads the tap set of frame 1 across a replay in
 # frame 0, which once let a third tap channel reach a partition while two still waited.
 # "weight_odd" gives PIXEL entries in partition 7 whose uncorrected span starts and ends on odd and
-# even columns, the opposite of "weight".
+# even columns, the opposite of "weight". The two frames of "frame_start" and of "frame_start16" use
+# the same sets and registers, so the second can follow the first at once. "pointwise_odd" loads its
+# pointwise set with 32 channels and then with 5, 3 and 1, and the frame reads channels 5, 3 and 1,
+# which each odd packet must leave as the packet before it wrote them.
 EXTRA_CASES = [
     Case("element", 23, [Frame(4, 2, 8, 31, height=0), Frame(2, 2, 8, 9, pw_set=1, height=1)],
          fault=fault_word(cm.SITE_ACCUMULATOR, part=6, chan=13, col=11, bit=23, persist=1), irq=True,
@@ -83,6 +87,10 @@ EXTRA_CASES = [
          fault=fault_word(cm.SITE_ACCUMULATOR, part=6, chan=13, col=10, bit=23), junk=True),
     Case("weight_odd", 27, [Frame(2, 2, 8, 8)],
          fault=fault_word(cm.SITE_WEIGHT, part=7, chan=13, col=5, bit=2), irq=True, junk=True),
+    Case("frame_start", 28, [Frame(1, 3, 8, 8), Frame(1, 3, 8, 8)], junk=True),
+    Case("frame_start16", 29, [Frame(2, 3, 8, 8), Frame(2, 3, 8, 8)], junk=True),
+    Case("pointwise_odd", 30, [Frame(1, 2, 8, 8, pw_set=2)], junk=True,
+         pointwise_counts=(32, 5, 3, 1)),
 ]
 
 
@@ -149,7 +157,11 @@ def build(case):
             target += cm.tap_packet(layer.tap_set, tap_sets[layer.tap_set], junk)
             loaded_taps.add(layer.tap_set)
         if layer.pw_set not in loaded_weights:
-            target += cm.pointwise_packet(layer.pw_set, pw_sets[layer.pw_set], junk)
+            for count in case.pointwise_counts or [None]:
+                weights = pw_sets[layer.pw_set]
+                if count is not None:
+                    weights = rng.integers(-128, 128, (COLUMNS, count))
+                target += cm.pointwise_packet(layer.pw_set, weights, junk)
             loaded_weights.add(layer.pw_set)
     if case.reload:
         layer = case.frames[1].layer

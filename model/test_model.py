@@ -511,6 +511,9 @@ EXPECTED_CASES = {
     "reload": (0, 0, [], 0),
     "replay_taps": (1, 0, [], 0),
     "weight_odd": (None, None, [cm.ENTRY_PIXEL] * 2, 0),
+    "frame_start": (0, 0, [], 0),
+    "frame_start16": (0, 0, [], 0),
+    "pointwise_odd": (0, 0, [], 0),
 }
 
 
@@ -707,3 +710,49 @@ def test_weight_odd_case():
     spans = [(e.kind, e.part, e.row, e.first, e.last) for e in unit.tile_entries]
     assert spans[0] == (cm.ENTRY_PIXEL, fault.part, 0, 7, 22)
     assert [span[:3] for span in spans] == [(cm.ENTRY_PIXEL, fault.part, row) for row in range(2)]
+
+
+@pytest.mark.parametrize("name", ["frame_start", "frame_start16"])
+def test_frame_start_cases(name):
+    content = read_case(name)
+    config = content["cfg.hex"]
+    assert config[0] == 2 and config[1:3] == config[3:5]
+    assert config[6] == config[7]
+
+    # frame B repeats no result of frame A
+    first = len(content["res.hex"]) // 2
+    assert content["res.hex"][:first] != content["res.hex"][first:]
+
+
+def test_pointwise_odd_case():
+    case = extra_case("pointwise_odd")
+    content = read_case("pointwise_odd")
+    weights = stream_beats(content["wgt.hex"])
+    pw_set = case.frames[0].layer.pw_set
+    counts = case.pointwise_counts
+    assert counts[0] == cm.MAX_CIN and all(count % 2 == 1 for count in counts[1:])
+
+    # each channel holds the weights of the last packet that reached it
+    packets = []
+    index = 0
+    while index < len(weights):
+        header = weights[index][1]
+        length = 1 + 2 * ((header & 0x1F) + 1)
+        if header >> 60 & 0xF == cm.KIND_POINTWISE:
+            packets.append(weights[index:index + length])
+        index += length
+    assert [len(packet) // 2 for packet in packets] == list(counts)
+    unit = cm.ConvUnit(COLUMNS)
+    unit.load_weights(weights)
+    for channel in range(cm.MAX_CIN):
+        last = max(n for n, count in enumerate(counts) if count > channel)
+        alone = cm.ConvUnit(COLUMNS)
+        alone.load_weights(packets[last])
+        assert np.array_equal(unit.store.weight_memory[:, pw_set, :, channel],
+                              alone.store.weight_memory[:, pw_set, :, channel])
+        assert unit.store.weight_sums[pw_set, channel] == alone.store.weight_sums[pw_set, channel]
+
+    # the channel above each odd packet's last one is live in the frame
+    for count in counts[1:]:
+        assert count < case.frames[0].layer.cin
+        assert np.any(unit.store.weight_memory[:, pw_set, :, count] != 0)

@@ -17,8 +17,13 @@ module axil_master (
   input  int          write_count,
   input  logic [7:0]  more_addr [3],
   input  logic [31:0] more_data [3],
+  input  int          read_count,
+  input  logic [7:0]  more_read_addr,
+  input  int          ar_delay,
+  input  int          r_delay,
   output int          done,
   output logic        aborted,
+  output logic [31:0] first_read_data,
   output logic [31:0] read_data,
   output logic [1:0]  read_resp,
   output logic [1:0]  write_resp,
@@ -52,15 +57,20 @@ module axil_master (
   int aw_pending;
   int w_pending;
   int b_pending;
-  bit ar_pending;
-  bit r_pending;
+  int ar_pending;
+  int r_pending;
   int aw_taken;
   int w_taken;
   int b_taken;
+  int ar_taken;
+  int r_taken;
   int writes;
+  int reads;
   int aw_wait;
   int w_wait;
   int b_wait;
+  int ar_wait;
+  int r_wait;
   bit b_stalled;
   bit r_stalled;
   logic [1:0] b_held;
@@ -78,16 +88,22 @@ module axil_master (
     aw_taken = 0;
     w_taken = 0;
     b_taken = 0;
+    ar_taken = 0;
+    r_taken = 0;
     writes = 0;
+    reads = 0;
     aw_wait = 0;
     w_wait = 0;
     b_wait = 0;
+    ar_wait = 0;
+    r_wait = 0;
     b_stalled = 0;
     r_stalled = 0;
     b_held = '0;
     r_held = '0;
     done = 0;
     aborted = 1'b0;
+    first_read_data = '0;
     read_data = '0;
     read_resp = '0;
     write_resp = '0;
@@ -128,6 +144,7 @@ module axil_master (
         b_pending = 0;
         r_pending = 0;
         b_wait = 0;
+        r_wait = 0;
         b_stalled = 0;
         r_stalled = 0;
         axil_awvalid <= 1'b0;
@@ -158,9 +175,13 @@ module axil_master (
           write_resp <= write_resp | axil_bresp;
         end
         if (axil_rvalid && axil_rready) begin
-          if (!r_pending || ar_pending)
+          if (r_pending == 0 || r_taken >= ar_taken)
             violation("read response without a read");
-          r_pending = 0;
+          else
+            r_pending = r_pending - 1;
+          r_taken = r_taken + 1;
+          if (r_taken == 1)
+            first_read_data <= axil_rdata;
           read_data <= axil_rdata;
           read_resp <= axil_rresp;
         end
@@ -181,10 +202,13 @@ module axil_master (
             axil_wdata <= more_data[w_taken - 1];
         end
         if (axil_arvalid && axil_arready) begin
-          ar_pending = 0;
+          ar_pending = ar_pending - 1;
+          ar_taken = ar_taken + 1;
           ar_edge <= control_edges;
+          if (ar_pending > 0)
+            axil_araddr <= more_read_addr;
         end
-        if (busy && aw_pending == 0 && w_pending == 0 && !ar_pending && b_pending == 0 && !r_pending) begin
+        if (busy && aw_pending == 0 && w_pending == 0 && ar_pending == 0 && b_pending == 0 && r_pending == 0) begin
           busy = 0;
           done <= active;
         end
@@ -198,15 +222,20 @@ module axil_master (
           aw_pending = writes;
           w_pending = writes;
           b_pending = writes;
-          ar_pending = do_read;
-          r_pending = do_read;
+          reads = do_read ? (read_count > 1 ? read_count : 1) : 0;
+          ar_pending = reads;
+          r_pending = reads;
           aw_taken = 0;
           w_taken = 0;
           b_taken = 0;
+          ar_taken = 0;
+          r_taken = 0;
           write_resp <= 2'b00;
           aw_wait = aw_delay;
           w_wait = w_delay;
           b_wait = b_delay;
+          ar_wait = ar_delay;
+          r_wait = r_delay;
           axil_awaddr <= write_addr;
           axil_wdata <= write_data;
           axil_wstrb <= write_strobe;
@@ -215,11 +244,14 @@ module axil_master (
 
         axil_awvalid <= aw_pending > 0 && aw_wait == 0;
         axil_wvalid <= w_pending > 0 && w_wait == 0;
-        axil_arvalid <= ar_pending;
+        // a second read address waits for ar_delay from the start
+        axil_arvalid <= ar_pending > 0 && (ar_taken == 0 || ar_wait == 0);
         if (aw_wait > 0)
           aw_wait = aw_wait - 1;
         if (w_wait > 0)
           w_wait = w_wait - 1;
+        if (ar_wait > 0)
+          ar_wait = ar_wait - 1;
 
         if (b_wait > 0) begin
           b_wait = b_wait - 1;
@@ -231,6 +263,10 @@ module axil_master (
         end else begin
           axil_bready <= 1'b1;
           axil_rready <= 1'b1;
+        end
+        if (r_wait > 0) begin
+          r_wait = r_wait - 1;
+          axil_rready <= 1'b0;
         end
       end
     end

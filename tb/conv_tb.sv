@@ -52,8 +52,12 @@ module conv_tb;
   localparam int POLL_LIMIT = 500;
   localparam int IRQ_SETTLE_EDGES = 6;
   localparam int WATCHDOG_CYCLES = 400000;
-  localparam int ERROR_LIMIT = 25;
-  localparam real GROUP_CYCLES_GOAL = 33.0;
+  localparam int ERROR_LIMIT = 40;
+  localparam int QUEUE_LIMIT = 12000;
+  localparam int POWER_ACCESS_LIMIT = 200;
+
+  // Requirements: eight output pixels every 32 cycles at 32 input channels.
+  localparam real GROUP_CYCLES_GOAL = 32.0;
   localparam real GROUP_CYCLES_CIN16_LIMIT = 20.0;
 
   // clock
@@ -256,8 +260,13 @@ module conv_tb;
   int m_write_count = 1;
   logic [7:0] m_more_addr [3];
   logic [31:0] m_more_data [3];
+  int m_read_count = 1;
+  logic [7:0] m_more_read_addr = '0;
+  int m_ar_delay = 0;
+  int m_r_delay = 0;
   int m_done;
   logic m_aborted;
+  logic [31:0] m_first_read_data;
   logic [31:0] m_read_data;
   logic [1:0] m_read_resp;
   logic [1:0] m_write_resp;
@@ -287,8 +296,13 @@ module conv_tb;
     .write_count  (m_write_count),
     .more_addr    (m_more_addr),
     .more_data    (m_more_data),
+    .read_count   (m_read_count),
+    .more_read_addr (m_more_read_addr),
+    .ar_delay     (m_ar_delay),
+    .r_delay      (m_r_delay),
     .done         (m_done),
     .aborted      (m_aborted),
+    .first_read_data (m_first_read_data),
     .read_data    (m_read_data),
     .read_resp    (m_read_resp),
     .write_resp   (m_write_resp),
@@ -348,6 +362,8 @@ module conv_tb;
   int res_hold_at = -1;
   int res_count = 0;
   int res_tuser_extra = 0;
+  int res_wrong_count = 0;
+  int res_report_limit = RES_MAX;
   logic res_hold_done = 1'b0;
   longint row_cycle [64];
   longint res_frame0_cycle = 0;
@@ -355,6 +371,7 @@ module conv_tb;
   int res_seen_restart = 0;
   int res_next = 0;
   int res_extra = 0;
+  int res_wrong = 0;
   int res_hold_left = 0;
   bit res_stalled = 0;
   logic [65:0] res_held = '0;
@@ -383,6 +400,7 @@ module conv_tb;
       res_seen_restart = res_restart;
       res_next = 0;
       res_extra = 0;
+      res_wrong = 0;
       res_hold_left = 0;
       res_hold_done <= 1'b0;
     end
@@ -423,10 +441,14 @@ module conv_tb;
       if (res_block) begin
         fail($sformatf("result beat %h left after a core reset", res_tdata));
       end else if (res_next >= res_limit) begin
-        fail($sformatf("extra result beat %h after the %0d expected", res_tdata, res_limit));
+        res_wrong = res_wrong + 1;
+        if (res_wrong <= res_report_limit)
+          fail($sformatf("extra result beat %h after the %0d expected", res_tdata, res_limit));
       end else begin
         expected = res_mem[res_next];
-        if (res_tdata != expected[63:0] || res_tlast != expected[64]) begin
+        if (res_tdata != expected[63:0] || res_tlast != expected[64])
+          res_wrong = res_wrong + 1;
+        if ((res_tdata != expected[63:0] || res_tlast != expected[64]) && res_wrong <= res_report_limit) begin
           if (res_next > 0 && res_tdata == res_mem[res_next - 1][63:0])
             fail($sformatf("result beat %0d repeats beat %0d: %h", res_next, res_next - 1, res_tdata));
           else
@@ -461,6 +483,7 @@ module conv_tb;
     res_tready <= ready;
     res_count <= res_next;
     res_tuser_extra <= res_extra;
+    res_wrong_count <= res_wrong;
   end
 
   // feature stalls
@@ -488,12 +511,16 @@ module conv_tb;
   longint wgt_accept_cycle = 0;
   int wgt_watch = -1;
   longint wgt_watch_cycle = 0;
+  int feat_watch = -1;
+  longint feat_watch_cycle = 0;
 
   always @(posedge clk) begin
     if (wgt_tvalid && wgt_tready)
       wgt_accept_cycle <= cycle;
     if (wgt_tvalid && wgt_tready && wgt_index == wgt_watch)
       wgt_watch_cycle <= cycle;
+    if (feat_tvalid && feat_tready && feat_index == feat_watch)
+      feat_watch_cycle <= cycle;
   end
 
   // axil_aresetn is driven like the other AXI4-Lite inputs (interface, Clocks
@@ -523,6 +550,7 @@ module conv_tb;
   int stretch_window = 0;
   logic [41:0] axil_outputs_before = '0;
   logic phase_before = 1'b0;
+  int phase_misses = 0;
   int irq_quiet = 0;
 
   always @(posedge clk) begin
@@ -539,8 +567,14 @@ module conv_tb;
 
     axil_outputs = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_bresp,
                     axil_rvalid, axil_rresp, axil_rdata, irq};
-    if (phase_primed && !phase_before && axil_outputs != axil_outputs_before)
-      fail("an AXI4-Lite output or irq changed on a core edge that is not a control edge");
+    // reported once a power-up, because a wrong phase moves every output
+    if (!phase_check)
+      phase_misses = 0;
+    if (phase_primed && !phase_before && axil_outputs != axil_outputs_before) begin
+      phase_misses = phase_misses + 1;
+      if (phase_misses == 1)
+        fail("an AXI4-Lite output or irq changed on a core edge that is not a control edge");
+    end
     axil_outputs_before = axil_outputs;
     phase_before = ctrl_phase;
 
@@ -585,6 +619,43 @@ module conv_tb;
         irq_quiet = irq_quiet + 1;
       if (reset_checks && irq_quiet >= IRQ_SETTLE_EDGES && irq)
         fail("irq high while CTRL.IRQ_EN is 0");
+    end
+  end
+
+  // one AXI4-Lite request at a time, while axil_single is set
+  logic axil_single = 1'b0;
+  int reads_open = 0;
+  int write_addresses_open = 0;
+  int write_data_open = 0;
+
+  always @(posedge clk) begin
+    int read_answered;
+    int write_answered;
+    if (ctrl_phase === 1'b1) begin
+      read_answered = axil_rvalid && axil_rready ? 1 : 0;
+      write_answered = axil_bvalid && axil_bready ? 1 : 0;
+      if (!axil_single || !axil_aresetn) begin
+        reads_open = 0;
+        write_addresses_open = 0;
+        write_data_open = 0;
+      end else begin
+        if (axil_arvalid && axil_arready && reads_open > read_answered)
+          fail($sformatf("read of %0h taken while the response of the read before still waits", axil_araddr));
+        if (axil_awvalid && axil_awready && write_addresses_open > write_answered)
+          fail($sformatf("write address %0h taken while the write before still waits for its response",
+                         axil_awaddr));
+        if (axil_wvalid && axil_wready && write_data_open > write_answered)
+          fail($sformatf("write data %h taken while the write before still waits for its response", axil_wdata));
+        reads_open = reads_open + (axil_arvalid && axil_arready ? 1 : 0) - read_answered;
+        write_addresses_open = write_addresses_open + (axil_awvalid && axil_awready ? 1 : 0) - write_answered;
+        write_data_open = write_data_open + (axil_wvalid && axil_wready ? 1 : 0) - write_answered;
+        if (reads_open < 0)
+          reads_open = 0;
+        if (write_addresses_open < 0)
+          write_addresses_open = 0;
+        if (write_data_open < 0)
+          write_data_open = 0;
+      end
     end
   end
 
@@ -778,7 +849,9 @@ module conv_tb;
     int kind;
     int channels;
     int bad;
+    int errors_before;
 
+    errors_before = errors;
     dir = {"tests/cases/", test_name, "/"};
     need_file({dir, "cfg.hex"});
     need_file({dir, "wgt.hex"});
@@ -850,7 +923,7 @@ module conv_tb;
       fail("case is larger than the bench memories");
     if (exp_log > QUEUE_DEPTH || exp_rq > QUEUE_DEPTH)
       fail("case expects more queue entries than the queues hold");
-    if (errors > 0)
+    if (errors > errors_before)
       finish_run();
 
     bad = -1;
@@ -880,7 +953,7 @@ module conv_tb;
         bad = i;
     if (bad >= 0)
       fail("log.hex or rq.hex holds fewer entries than cfg.hex gives");
-    if (errors > 0)
+    if (errors > errors_before)
       finish_run();
 
     // packet map
@@ -1097,6 +1170,68 @@ module conv_tb;
     at_control_edge();
     apply_resets(0, RESET_CYCLES, 0, RESET_CYCLES, 0, -1);
     repeat (RESET_EXIT_CYCLES + 4) @(posedge clk);
+  endtask
+
+  // The master follows ctrl_phase, so a transfer is lost when ctrl_phase
+  // marks the wrong edges. Such a loss is reported and the power-up check
+  // ends, and the next power-up resets the master.
+  task automatic power_up_access(input bit write, input logic [7:0] addr, input logic [31:0] value,
+                                 input logic [31:0] mask, inout bit ok);
+    int waited;
+    string kind;
+    if (!ok)
+      return;
+    kind = write ? "write" : "read";
+    axil_start(write, !write, addr, value, addr, 0, 0);
+    waited = 0;
+    while (m_done != axil_ticket && waited < POWER_ACCESS_LIMIT) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (m_done != axil_ticket) begin
+      fail($sformatf("after power-up, %s of %0h lost: no response within %0d cycles", kind, addr,
+                     POWER_ACCESS_LIMIT));
+      ok = 0;
+    end else if (!write && (m_read_data & mask) != (value & mask)) begin
+      fail($sformatf("after power-up, register %0h reads %h, expected %h under mask %h", addr, m_read_data, value,
+                     mask));
+    end
+  endtask
+
+  // Both resets are low from time 0 with clk running. A run given
+  // +verilator+rand+reset+2 starts every flop from a random value, as
+  // silicon does. rst_n rises after 16 to 23 core cycles and axil_aresetn on
+  // the first edge from there that ctrl_phase marks. The responses are then
+  // held by a random rready and bready.
+  task automatic test_power_up();
+    int length;
+    bit ok;
+    logic [31:0] value;
+    length = RESET_CYCLES + int'($urandom_range(7));
+    while (cycle < longint'(length))
+      @(posedge clk);
+    rst_n <= 1'b1;
+    at_control_edge();
+    axil_aresetn <= 1'b1;
+    $asserton;
+    phase_check <= 1'b1;
+    note($sformatf("power-up: rst_n low for %0d core cycles, axil_aresetn for %0d", length, int'(cycle)));
+    repeat (RESET_EXIT_CYCLES + 4) @(posedge clk);
+    reset_checks <= 1'b1;
+
+    m_ready_random <= 1'b1;
+    ok = 1;
+    power_up_access(0, REG_ID, {ID_CODE, 8'(columns)}, MASK_ALL, ok);
+    value = $urandom & MASK_LAYER;
+    power_up_access(1, REG_LAYER, value, MASK_ALL, ok);
+    power_up_access(0, REG_LAYER, value, MASK_LAYER, ok);
+    value = $urandom & MASK_HEIGHT;
+    power_up_access(1, REG_HEIGHT, value, MASK_ALL, ok);
+    power_up_access(0, REG_HEIGHT, value, MASK_HEIGHT, ok);
+    m_ready_random <= 1'b0;
+    if (phase_misses > 0)
+      note($sformatf("after power-up, %0d AXI4-Lite output changes on core edges that ctrl_phase marks as core-only",
+                     phase_misses));
   endtask
 
   // case sequence
@@ -1842,6 +1977,248 @@ module conv_tb;
     axil_write(REG_FAULT, 32'h0);
   endtask
 
+  // The set is loaded with 32 channels and then with 5, 3 and 1, so the
+  // frame reads channels that an odd packet must leave alone.
+  task automatic test_pointwise_odd();
+    res_report_limit <= 4;
+    test_plain(0, 0, 100);
+    if (res_wrong_count > 4)
+      fail($sformatf("%0d of %0d result beats differ from the model", res_wrong_count, res_total));
+    res_report_limit <= RES_MAX;
+  endtask
+
+  // One request at a time. A read of ID waits for rready while a read and a
+  // write of LAYER are offered in one control cycle, one to three control
+  // cycles after the read of ID was taken. The read returns the value before
+  // the write when both are taken on one edge, and the new value when it is
+  // taken after the write.
+  task automatic test_axil_order();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [7:0] burst_addr [3];
+    logic [31:0] burst_data [3];
+    int write_edge;
+    bit aborted;
+
+    power_up();
+    axil_single <= 1'b1;
+    for (int gap = 1; gap <= 3; gap++) begin
+      old_value = $urandom & MASK_LAYER;
+      new_value = ~old_value & MASK_LAYER;
+      axil_write(REG_LAYER, old_value);
+      m_read_count <= 2;
+      m_more_read_addr <= REG_LAYER;
+      m_ar_delay <= gap + 1;
+      m_r_delay <= gap + 4;
+      axil_start(1, 1, REG_LAYER, new_value, REG_ID, gap + 1, gap + 1);
+      axil_wait(aborted);
+      m_read_count <= 1;
+      m_ar_delay <= 0;
+      m_r_delay <= 0;
+      write_edge = m_aw_edge > m_w_edge ? m_aw_edge : m_w_edge;
+      expected = m_ar_edge > write_edge ? new_value : old_value;
+      if (aborted)
+        fail("read of ID and write of LAYER lost to a reset");
+      if (m_first_read_data != {ID_CODE, 8'(columns)})
+        fail($sformatf("ID read with its response held reads %h", m_first_read_data));
+      if ((m_read_data & MASK_LAYER) != (expected & MASK_LAYER))
+        fail($sformatf("read of LAYER taken on control edge %0d, the write on %0d, returns %h, expected %h",
+                       m_ar_edge, write_edge, m_read_data, expected));
+      expect_reg(REG_LAYER, MASK_LAYER, new_value, "LAYER after a write beside a waiting read");
+    end
+
+    // writes offered while bready is low
+    burst_addr[0] = REG_LAYER;
+    burst_addr[1] = REG_HEIGHT;
+    burst_addr[2] = REG_FAULT;
+    burst_data[0] = $urandom & MASK_LAYER;
+    burst_data[1] = $urandom & MASK_HEIGHT;
+    burst_data[2] = $urandom & MASK_FAULT & ~32'h1;
+    axil_write_burst(burst_addr, burst_data, 0, 8);
+    expect_reg(REG_LAYER, MASK_LAYER, burst_data[0], "LAYER after writes held by bready");
+    expect_reg(REG_HEIGHT, MASK_HEIGHT, burst_data[1], "HEIGHT after writes held by bready");
+    expect_reg(REG_FAULT, MASK_FAULT, burst_data[2], "FAULT after writes held by bready");
+    axil_single <= 1'b0;
+  endtask
+
+  // Sources stop and both resets pass. A beat left pending is dropped while
+  // the unit is in reset.
+  task automatic queue_reset();
+    res_check_enable <= 1'b0;
+    feat_enable <= 1'b0;
+    wgt_enable <= 1'b0;
+    at_control_edge();
+    rst_n <= 1'b0;
+    axil_aresetn <= 1'b0;
+    irq_enable_bench <= 1'b0;
+    repeat (4) @(posedge clk);
+    feat_start(0, 0, 0);
+    wgt_start(0, 0, 0);
+    repeat (RESET_CYCLES) @(posedge clk);
+    at_control_edge();
+    rst_n <= 1'b1;
+    axil_aresetn <= 1'b1;
+    repeat (RESET_EXIT_CYCLES + 4) @(posedge clk);
+  endtask
+
+  task automatic wait_streams(input int feat_count, input int res_goal, input string label, output bit done);
+    int waited;
+    waited = 0;
+    while ((feat_index < feat_count || res_count < res_goal) && waited < QUEUE_LIMIT) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    done = feat_index >= feat_count && res_count >= res_goal;
+    if (!done)
+      fail($sformatf("%s: stopped after %0d cycles at feature beat %0d of %0d (ready %b), result beat %0d of %0d",
+                     label, QUEUE_LIMIT, feat_index, feat_count, feat_tready, res_count, res_goal));
+  endtask
+
+  // Frames A and B of the case follow each other at one beat a cycle with
+  // res_tready high. Scenario 0 checks where B starts, 1 and 2 write LAYER
+  // and HEIGHT once B's first beat is in, and 3 sends a packet into B's tap
+  // set then. 4 to 7 send a packet into the tap set of a lone frame, its
+  // header offered on the frame's first beat or one edge later. wgt_tready
+  // may alternate while the port is idle, so each offset is also tried one
+  // cycle later. 8 and 9, at CIN 16, take a control reset or clear CTRL.EN
+  // once B's first beat is in.
+  task automatic frame_start_scenario(input int scenario);
+    string label;
+    bit queued;
+    bit done;
+    int length;
+    int taken;
+    int busy_low;
+    int busy_reads;
+    logic [31:0] status;
+    logic [31:0] other;
+
+    queued = scenario < 4 || scenario > 7;
+    case (scenario)
+      0: label = "frame B queued behind A";
+      1: label = "LAYER written after B's first beat";
+      2: label = "HEIGHT written after B's first beat";
+      3: label = "tap packet into B's set after B's first beat";
+      4: label = "tap packet header offered with a frame's first beat";
+      5: label = "tap packet header offered one edge after a frame's first beat";
+      6: label = "tap packet header offered with a frame's first beat, one cycle later";
+      7: label = "tap packet header offered one edge after a frame's first beat, one cycle later";
+      8: label = "control reset after B's first beat";
+      default: label = "CTRL.EN cleared after B's first beat";
+    endcase
+    note({label, " starts"});
+
+    queue_reset();
+    res_mode <= 0;
+    results_start();
+    res_report_limit <= 1;
+    if (!queued)
+      res_limit <= res_frame0;
+    run_job(JOB_PROLOGUE, fault_value, "");
+    wgt_start(0, wgt_early, 0);
+    settle();
+    wait_weights(wgt_early);
+    build_packet(WGT_EXTRA, 1, int'(layer[0][4]), 32, 64, length);
+
+    if (queued) begin
+      feat_watch <= feat_frame0;
+      feat_start(0, feat_total, 0);
+      settle();
+      wait_features(feat_frame0 + 1);
+      if (scenario == 0) begin
+        // A flag that crosses from the core has no stated latency, so the
+        // polls start a while after the beat.
+        repeat (64) @(posedge clk);
+        busy_low = 0;
+        busy_reads = 0;
+        while (feat_index < feat_total && busy_reads < POLL_LIMIT) begin
+          axil_read(REG_STATUS, status);
+          busy_reads = busy_reads + 1;
+          if (!status[0])
+            busy_low = busy_low + 1;
+        end
+        if (busy_low > 0)
+          fail($sformatf("%s: STATUS.BUSY reads 0 in %0d of %0d reads after B's first beat was taken", label,
+                         busy_low, busy_reads));
+      end else if (scenario == 1) begin
+        other = layer[0];
+        other[19:16] = layer[0][19:16] ^ 4'h3;
+        other[28:24] = layer[0][28:24] ^ 5'h2;
+        axil_write(REG_LAYER, other);
+      end else if (scenario == 2) begin
+        axil_write(REG_HEIGHT, height[0] - 1);
+      end else if (scenario == 3) begin
+        wgt_start(WGT_EXTRA, WGT_EXTRA + length, 0);
+        wait_streams(0, res_frame0 + (res_total - res_frame0) / 2, label, done);
+        taken = wgt_index - WGT_EXTRA;
+        if (taken > 1)
+          fail($sformatf("%s: %0d beats of it taken before half of B's results", label, taken));
+      end else if (scenario == 8) begin
+        apply_resets(-1, 0, 0, RESET_CYCLES, 0, -1);
+      end else begin
+        axil_write(REG_CTRL, ctrl_value & ~32'h1);
+      end
+    end else begin
+      // With res_tready held low at the last row the frame cannot pass its
+      // last verdict, so only the header may have been taken.
+      res_hold_at <= res_frame0 - row_beats;
+      feat_watch <= 0;
+      wgt_watch <= WGT_EXTRA;
+      if (scenario >= 6)
+        @(posedge clk);
+      feat_start(0, feat_frame0, 0);
+      if (scenario % 2 == 1)
+        @(posedge clk);
+      wgt_start(WGT_EXTRA, WGT_EXTRA + length, 0);
+      wait_streams(0, res_frame0 - row_beats, label, done);
+      repeat (HOLD_CYCLES / 2) @(posedge clk);
+      taken = wgt_index - WGT_EXTRA;
+      note($sformatf("%s: header taken %0d cycles after the first feature beat", label,
+                     int'(wgt_watch_cycle - feat_watch_cycle)));
+      if (taken > 1)
+        fail($sformatf("%s: %0d beats of it taken before the frame passed its verdicts", label, taken));
+    end
+
+    wait_streams(queued ? feat_total : feat_frame0, queued ? res_total : res_frame0, label, done);
+    res_hold_at <= -1;
+    wgt_watch <= -1;
+    feat_watch <= -1;
+    settle();
+    if (res_wrong_count > 1)
+      fail($sformatf("%s: %0d result beats differ from the model", label, res_wrong_count));
+
+    // B waits for A's last verdict and the guard. With res_tready high a
+    // group's C beats leave right after its verdict, well inside the 31
+    // cycles of the guard, so B's first beat comes after A's last result
+    // beat.
+    if (scenario == 0 && done && feat_watch_cycle <= res_frame0_cycle)
+      fail($sformatf("%s: B's first beat taken %0d cycles before A's last result beat", label,
+                     res_frame0_cycle - feat_watch_cycle));
+
+    // counts and queues only add to a result that is already wrong
+    if (done && res_wrong_count == 0) begin
+      if (scenario >= 3 && scenario <= 7)
+        wait_weights(WGT_EXTRA + length);
+      check_end();
+    end
+    note({label, " done"});
+  endtask
+
+  task automatic test_frame_start();
+    if (frames != 2 || layer[0] != layer[1] || height[0] != height[1] || wgt_total != wgt_early || rows[0] < 3)
+      fail("frame_start case must hold two equal frames of three rows or more, with every weight ahead");
+    power_up();
+    for (int scenario = 0; scenario < 10; scenario++) begin
+      if (scenario == 8) begin
+        test_name = "frame_start16";
+        load_case();
+      end
+      frame_start_scenario(scenario);
+    end
+    res_report_limit <= RES_MAX;
+  endtask
+
   task automatic play_test();
     if (test_name == "workload")
       test_workload();
@@ -1863,6 +2240,12 @@ module conv_tb;
       test_resets();
     else if (test_name == "axil")
       test_axil();
+    else if (test_name == "pointwise_odd")
+      test_pointwise_odd();
+    else if (test_name == "axil_order")
+      test_axil_order();
+    else if (test_name == "frame_start")
+      test_frame_start();
     else
       fail({"unknown test ", test_name});
   endtask
@@ -1877,7 +2260,9 @@ module conv_tb;
 
   // The sequence runs in an always block because Verilator turns a
   // non-blocking assignment in an initial block into a blocking one.
-  // A second case (+then=NAME) follows the first from a fresh power-up.
+  // Every run begins with the power-up check, and a second case
+  // (+then=NAME) follows the first from a fresh power-up. axil_order needs
+  // no case of its own.
   // play_test is called from one place only, so that Verilator inlines it
   // once.
   always begin : main_sequence
@@ -1905,7 +2290,10 @@ module conv_tb;
           m_ready_random <= 1'b0;
           settle();
         end
-        load_case();
+        if (test_name != "axil_order")
+          load_case();
+        if (index == 0)
+          test_power_up();
         play_test();
       end
     end
