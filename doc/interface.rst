@@ -217,18 +217,18 @@ first result beat of row 1 to that of the last row) is:
      - core cycles a group
      - limited by
    * - 32
-     - 33.0
-     - the partitions, which start a pixel every CIN + 1 cycles
+     - 32.0
+     - the partitions, which start a pixel every CIN cycles
    * - 16
      - 19.8
      - the merge, which holds three groups, so a group is issued only
        when the oldest group before it has left
 
-The figure at CIN = 32 comes from the testbench in run M6 (test=workload).
-At CIN = 16 every third row takes 6 cycles more than the two before it, so
-the period stays below 19.8 for any height and reads 19.70 over the four
-rows of test=replay16 in the same run. Other channel counts are not
-measured.
+Both figures come from the testbench (test=workload, and the fault-free
+play of test=replay16). At CIN = 16 every third row takes 6 cycles more
+than the two before it, so the period stays below 19.8 for any height and
+reads 19.7 over the four rows of test=replay16. Other channel counts are
+not measured.
 
 Between frames the unit adds the frame guard. The first beat of a new
 frame is accepted only once every result group of the previous frame has

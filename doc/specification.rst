@@ -337,9 +337,10 @@ not the 47 of the estimate, because the scheduler issues a row only once
 the merge can reserve its beats, so three groups limit the period to 19.8
 cycles (Interface, section Throughput). At 8 channels the estimate asks
 for four, so such a layer runs somewhat below one group every 12 cycles,
-which the specification allows because the rate goal is set at 32 channels. At 32 channels D is
-only one cycle short of two periods. With two groups the measured period
-at CIN = 32 was 37.5 cycles, and with three it is 33.0 (test=workload).
+which the specification allows because the rate goal is set at 32
+channels. At 32 channels D is only one cycle short of two periods. With
+two groups the measured period at CIN = 32 was 37.5 cycles, and with three
+it is 32.0 (test=workload).
 
 Weight loading
 ~~~~~~~~~~~~~~

@@ -182,6 +182,8 @@ module part_seq
   end
 
   // window fetch of the pixel in execution
+  // The last count of a pixel reads nothing, so fetch_busy drops before it
+  // and the next pixel can load the counter in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_busy <= 1'b0;
@@ -189,7 +191,7 @@ module part_seq
       fetch_busy <= 1'b0;
     end else if (start && !head.tap) begin
       fetch_busy <= 1'b1;
-    end else if (fetch_busy && (fetch_count == {fetch_cmd.groups, 3'b111})) begin
+    end else if (fetch_busy && (fetch_count == {fetch_cmd.groups, 3'b110})) begin
       fetch_busy <= 1'b0;
     end
   end
