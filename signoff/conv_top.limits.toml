@@ -87,7 +87,7 @@ load_ff = 5
 
 [[goal]]
 figure = "bench_group_cycles"
-max = 33.0
+max = 32.0
 
 [[goal]]
 figure = "die_area_um2"
