@@ -174,6 +174,10 @@ A packet whose set is in use by a frame in flight (its tap set or its
 pointwise set) is held: wgt_tready stays low after the header until
 that frame has passed every verdict. A set that is not in use loads
 while a frame runs. The port takes pointwise beats at up to one a cycle.
+After the last beat of a pointwise packet with an odd NCH, the next
+packet's first payload beat is taken no sooner than five core cycles
+later (three after other packets), because the partitions read back the
+other channel of the last channel pair before they write the pair.
 Tap channels are paced: with no frame running the port takes about one
 every 12 core cycles (a set of 32 channels in about 370), and while a
 frame runs one for each pixel command, which costs the frame one core

@@ -358,10 +358,20 @@ cycles. When no pixel is running and no command is queued, a pending tap
 channel is written at once.
 
 Pointwise beats fill a pair word (two channels), which is written to
-mem_wgt in a free cycle after the odd channel, or after an even channel
-with wgt_last. Each channel's weight sum Ws[c] is formed as its bytes
-arrive and kept in a flop store of 4 sets x 32 channels x 12 bits, so the
-row check compares against sums that never pass through the weight memory.
+mem_wgt in a free cycle after the odd channel. mem_wgt has no write mask,
+so a packet that ends on an even channel must rewrite the odd half of its
+last pair as it was. From the first beat of that channel the pair word is
+read back in a free cycle into the odd half of the pair register, and the
+word is written once the channel is complete. The read data pass through
+that register, so no path runs from the macro's read data to its write
+data. The read and the write fall at most four cycles after the channel's
+last beat. conv_wgt holds wgt_tready low for two cycles more after such a
+packet, so the next payload beat reaches the partitions no sooner than five
+cycles after that last beat and never meets a write still pending.
+
+Each channel's weight sum Ws[c] is formed as its bytes arrive and kept in a
+flop store of 4 sets x 32 channels x 12 bits, so the row check compares
+against sums that never pass through the weight memory.
 
 A packet into a set that the frame in flight uses waits after its header
 until that frame has passed every verdict. Packets into other sets load
@@ -436,7 +446,8 @@ read-add-write of a commit takes two, so no bypass is needed.
    * - mem_wgt
      - CIN / 2 reads, every second cycle
      - at least T / 2
-     - pair-word writes (at most one in four cycles), then the engine
+     - pair-word writes (at most one in four cycles) and the read-back
+       of the last pair of a packet with an odd NCH, then the engine
    * - mem_csum, active
      - CIN reads and CIN writes (commit)
      -

@@ -295,9 +295,11 @@ module conv_part
   logic [4:0]        ws_chan;
   logic [WSUM_W-1:0] ws_value;
   logic              wl_req;
+  logic              wl_write;
   logic [5:0]        wl_addr;
   logic [255:0]      wl_data;
   logic              wl_ack;
+  logic [255:0]      wgt_rdata;
 
   part_wload u_wload (
     .clk          (clk),
@@ -317,9 +319,11 @@ module conv_part
     .ws_chan      (ws_chan),
     .ws_value     (ws_value),
     .wl_req       (wl_req),
+    .wl_write     (wl_write),
     .wl_addr      (wl_addr),
     .wl_data      (wl_data),
     .wl_ack       (wl_ack),
+    .wl_rdata_odd (wgt_rdata[255:128]),
     .inj_armed    (inj_armed),
     .inj_site     (inj_site_q),
     .inj_chan     (inj_chan_q),
@@ -366,7 +370,6 @@ module conv_part
   logic               eng_req;
   logic [5:0]         eng_addr;
   logic               eng_grant;
-  logic [255:0]       wgt_rdata;
   logic               raw_valid;
   logic [C*ACC_W-1:0] raw_sum;
   logic [4:0]         raw_col;
@@ -401,6 +404,7 @@ module conv_part
     .ws_chan       (ws_chan),
     .ws_value      (ws_value),
     .wl_req        (wl_req),
+    .wl_write      (wl_write),
     .wl_addr       (wl_addr),
     .wl_data       (wl_data),
     .wl_ack        (wl_ack),

@@ -37,6 +37,7 @@ module conv_wgt (
   localparam logic [3:0] KIND_TAPS = 4'd1;
   localparam logic [3:0] KIND_POINTWISE = 4'd2;
   localparam int TAP_GAP = 16;
+  localparam int PACE = 2;
 
   logic pin_valid;
   logic [63:0] pin_data;
@@ -51,6 +52,7 @@ module conv_wgt (
   logic hold;
   logic tap_allow;
   logic [4:0] tap_gap;
+  logic [1:0] pace;
 
   logic next_in_packet;
   logic next_kind_tap;
@@ -69,6 +71,7 @@ module conv_wgt (
   logic payload_waits;
   logic start_wait;
   logic tap_ok;
+  logic pace_start;
   logic want;
   logic want_after;
   logic ready_next;
@@ -148,8 +151,15 @@ module conv_wgt (
   // without a frame, so the partition never holds more than its two channels
   assign tap_ok = ~next_tap_write & (next_tap_allow | (~frame_busy & (tap_gap == '0)));
 
+  // The partitions read back the odd half of the last pair of a pointwise
+  // packet that ends on an even channel, so the next beats wait PACE cycles
+  // more to leave them the weight-memory cycles for that read and its write.
+  assign pace_start = emit & packet_end & ~kind_tap & ~last_chan[0];
+
   always_comb begin
-    if (!next_in_packet)
+    if (pace_start || pace != '0)
+      want = 1'b0;
+    else if (!next_in_packet)
       want = 1'b1;
     else if (next_hold || start_wait)
       want = 1'b0;
@@ -181,6 +191,7 @@ module conv_wgt (
       tap_allow <= 1'b0;
       tap_write_pending <= 1'b0;
       tap_gap <= '0;
+      pace <= '0;
       out_valid <= 1'b0;
       err_pending <= 1'b0;
     end else begin
@@ -193,6 +204,10 @@ module conv_wgt (
         tap_gap <= 5'(TAP_GAP - 1);
       else if (tap_gap != '0)
         tap_gap <= tap_gap - 1'b1;
+      if (pace_start)
+        pace <= 2'(PACE);
+      else if (pace != '0)
+        pace <= pace - 1'b1;
       out_valid <= emit;
       err_pending <= error | (err_pending & ~phase);
     end

@@ -24,6 +24,7 @@ module part_pwconv
   input  logic [WSUM_W-1:0]   ws_value,
 
   input  logic                wl_req,
+  input  logic                wl_write,
   input  logic [5:0]          wl_addr,
   input  logic [255:0]        wl_data,
   output logic                wl_ack,
@@ -143,7 +144,7 @@ module part_pwconv
   mem_wgt u_wgt (
     .clk   (clk),
     .ce    (pw_read || wl_req || eng_grant),
-    .we    (wl_ack),
+    .we    (wl_ack && wl_write),
     .addr  (pw_read ? {pw_set[4], chan[4][4:1]} : (wl_req ? wl_addr : eng_addr)),
     .wdata (wl_data),
     .rdata (wgt_rdata)

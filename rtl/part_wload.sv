@@ -22,9 +22,11 @@ module part_wload
   output logic [WSUM_W-1:0] ws_value,
 
   output logic              wl_req,
+  output logic              wl_write,
   output logic [5:0]        wl_addr,
   output logic [255:0]      wl_data,
   input  logic              wl_ack,
+  input  logic [127:0]      wl_rdata_odd,
 
   input  logic              inj_armed,
   input  logic [2:0]        inj_site,
@@ -150,15 +152,22 @@ module part_wload
   assign tap_wr_words = {tap_buffer[0][83:28], tap_buffer[0][27:0] ^ tap_flip};
 
   // pointwise pair word
-  logic [63:0] pair [4];
-  logic [63:0] pair_next [4];
-  logic        pair_done;
-  logic        write_pending;
-  logic        pending_odd;
-  logic [5:0]  pending_addr;
+  logic [63:0]  pair [4];
+  logic [63:0]  pair_next [4];
+  logic         pair_done;
+  logic         write_pending;
+  logic [5:0]   pending_addr;
+  logic         fill_beat;
+  logic         last_beat;
+  logic         fill_read;
+  logic         fill_arriving;
+  logic         fill_valid;
+  logic         last_valid;
+  logic         last_write;
+  logic         beat_write;
   logic [255:0] word;
-  logic        word_odd;
-  logic        pw_inject;
+  logic         word_odd;
+  logic         pw_inject;
   logic [INDEX_W+2:0] pw_bit;
 
   always_comb begin
@@ -170,54 +179,81 @@ module part_wload
     end
   end
 
+  // A packet that ends on an even channel must leave the odd channel of its
+  // last pair as it was, and the macro has no write mask. That odd half is
+  // read back into the pair register and written with the even channel.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      pair[i] <= pair_next[i];
-    end
+    pair[0] <= pair_next[0];
+    pair[1] <= pair_next[1];
+    pair[2] <= fill_arriving ? keep_columns(wl_rdata_odd[63:0], 1'b0) : pair_next[2];
+    pair[3] <= fill_arriving ? keep_columns(wl_rdata_odd[127:64], 1'b1) : pair_next[3];
   end
 
-  // An even channel with wgt_last leaves the odd half of the word at zero.
-  assign pair_done = pw_beat && wgt_half && (wgt_chan[0] || wgt_last);
+  assign pair_done = pw_beat && wgt_half && wgt_chan[0];
+  assign fill_beat = pw_beat && !wgt_half && !wgt_chan[0] && wgt_last;
+  assign last_beat = pw_beat && wgt_half && !wgt_chan[0] && wgt_last;
+  assign last_write = fill_valid && last_valid;
+
+  // requests in order: odd pair write, read-back, last pair write
+  assign beat_write = pair_done && !write_pending;
+  assign wl_req = pair_done || write_pending || fill_read || last_write;
+  assign wl_write = !fill_read || pair_done || write_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      fill_read <= 1'b0;
+      fill_arriving <= 1'b0;
+      fill_valid <= 1'b0;
+      last_valid <= 1'b0;
     end else begin
       write_pending <= (pair_done || write_pending) && !wl_ack;
+      fill_read <= fill_beat || (fill_read && !(wl_ack && !wl_write));
+      fill_arriving <= fill_read && wl_ack && !wl_write;
+      if (fill_arriving) begin
+        fill_valid <= 1'b1;
+      end else if (last_write && wl_ack) begin
+        fill_valid <= 1'b0;
+      end
+      if (last_beat) begin
+        last_valid <= 1'b1;
+      end else if (last_write && wl_ack) begin
+        last_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_done) begin
-      pending_odd <= wgt_chan[0];
+    if (pair_done || fill_beat) begin
       pending_addr <= {wgt_set, wgt_chan[4:1]};
     end
   end
 
-  // Pointwise reads never take two cycles in a row, so a completed word is
+  // Pointwise reads never take two cycles in a row, so a completed pair is
   // written in its own cycle or the next, before the next pair can reach it.
+  // The port paces the packets that end on an even channel, so the read-back
+  // and the last write are done before the next packet's payload arrives.
   always_ff @(posedge clk) begin
     if (rst_n && pair_done) begin
       assert (!write_pending);
     end
-  end
-
-  always_comb begin
-    if (write_pending) begin
-      word_odd = pending_odd;
-      wl_addr = pending_addr;
-      word = {pending_odd ? {pair[3], pair[2]} : 128'd0, pair[1], pair[0]};
-    end else begin
-      word_odd = wgt_chan[0];
-      wl_addr = {wgt_set, wgt_chan[4:1]};
-      word = {wgt_chan[0] ? {pair_next[3], pair_next[2]} : 128'd0, pair_next[1], pair_next[0]};
+    if (rst_n && fill_beat) begin
+      assert (!write_pending || wl_ack);
+    end
+    if (rst_n && pw_beat && !last_beat) begin
+      assert (!fill_read && !fill_arriving && !fill_valid && !last_valid);
     end
   end
 
-  assign wl_req = pair_done || write_pending;
+  // No beat arrives with the last pair's write, so pair_next equals pair
+  // then and the word select stays a register.
+  assign word_odd = pair_done || write_pending;
+  assign wl_addr = beat_write ? {wgt_set, wgt_chan[4:1]} : pending_addr;
+  assign word = write_pending ? {pair[3], pair[2], pair[1], pair[0]}
+                              : {pair_next[3], pair_next[2], pair_next[1], pair_next[0]};
 
   // fault site 2 inverts bit BIT mod 8 of W[COL mod C][CHAN]
-  assign pw_inject = wl_ack && inj_armed && (inj_site == 3'd2) && (wl_addr[3:0] == inj_chan[4:1]) && (word_odd || !inj_chan[0]);
+  assign pw_inject = wl_ack && wl_write && inj_armed && (inj_site == 3'd2) && (wl_addr[3:0] == inj_chan[4:1]) && (word_odd || !inj_chan[0]);
   assign pw_bit = {modulo_c(inj_col), inj_bit[2:0]};
   assign wl_data = word ^ (pw_inject ? (256'd1 << {inj_chan[0], pw_bit}) : 256'd0);
 

@@ -16,7 +16,7 @@ DONE_LINE = re.compile(r"DONE \((PASS|FAIL|ERROR|UNKNOWN|TIMEOUT)")
 class Mutant:
     def __init__(self, name, source, module, original, mutated, expect, environment=None,
                  depth=None, needs=(), cut=(), expose=(), harness=None, induction=None, on_mutant=False,
-                 prove=None):
+                 prove=None, role="DUT", partners=(), assertions=False):
         self.name = name
         self.source = source
         self.module = module
@@ -31,6 +31,9 @@ class Mutant:
         self.harness = harness
         self.induction = induction
         self.on_mutant = on_mutant
+        self.role = role
+        self.partners = partners
+        self.assertions = assertions
         self.prove = (expect in ("equivalent", "holds")) if prove is None else prove
 
 
@@ -52,6 +55,9 @@ class Mutant:
 # or, with on_mutant=True, the copy with the mutant. EXPOSE turns internal registers into ports for
 # the harness, after memories are mapped to registers. INDUCTION proves by k-induction to that
 # depth (smtbmc) in place of pdr, where the harness asserts the invariants that make it inductive.
+# A harness of several modules names the DUT's macro in ROLE and gives every other module as a
+# (macro, module) pair in PARTNERS, whose sources are among NEEDS. With assertions=True the
+# modules' own assertions are kept and proved with the harness's.
 MUTANTS = [
     Mutant("top93", "rtl/part_seq.sv", "part_seq",
            "if (cin > 6'(C)) begin", "if (1'b0) begin", "equivalent"),
@@ -125,6 +131,19 @@ MUTANTS = [
            "  localparam int PENDING = 64;", "  localparam int PENDING = 64;",
            "holds", harness="check_idle.sv", cut=("mem_csum",),
            needs=("rtl/mem_csum.sv", "rtl/models/fakeregfile_32x46.sv")),
+    Mutant("pw_odd", "rtl/part_wload.sv", "part_wload",
+           "  localparam int INDEX_W = $clog2(C);", "  localparam int INDEX_W = $clog2(C);",
+           "holds", harness="wload_odd.sv", role="WLOAD", partners=(("PARSER", "conv_wgt"),), assertions=True,
+           needs=("rtl/conv_wgt.sv",)),
+    Mutant("pw_odd_zero", "rtl/part_wload.sv", "part_wload",
+           ": {pair_next[3], pair_next[2], pair_next[1], pair_next[0]};",
+           ": {word_odd ? {pair_next[3], pair_next[2]} : 128'd0, pair_next[1], pair_next[0]};",
+           "differs", harness="wload_odd.sv", role="WLOAD", partners=(("PARSER", "conv_wgt"),), assertions=True,
+           on_mutant=True, depth=32, needs=("rtl/conv_wgt.sv",)),
+    Mutant("pw_odd_unpaced", "rtl/conv_wgt.sv", "conv_wgt",
+           "localparam int PACE = 2;", "localparam int PACE = 0;",
+           "differs", harness="wload_odd.sv", role="PARSER", partners=(("WLOAD", "part_wload"),), assertions=True,
+           on_mutant=True, depth=32, needs=("rtl/part_wload.sv",)),
     Mutant("top7", "rtl/part_linebuf.sv", "part_linebuf",
            "retire_mask = ring_valid[retire_ring_index];",
            "retire_mask = ring_valid[retire_ring_index] | 4'd1;",
@@ -136,10 +155,10 @@ def mutate(mutant, work):
     text = (ROOT / mutant.source).read_text()
     if text.count(mutant.original) != 1:
         raise ValueError(f"{mutant.source}: the text to mutate occurs {text.count(mutant.original)} times")
-    header = f"module {mutant.module}\n"
-    if text.count(header) != 1:
+    header = re.compile(rf"^module {mutant.module}\b", re.MULTILINE)
+    if len(header.findall(text)) != 1:
         raise ValueError(f"{mutant.source}: no single line 'module {mutant.module}'")
-    text = text.replace(mutant.original, mutant.mutated).replace(header, f"module {mutant.module}_mutant\n")
+    text = header.sub(f"module {mutant.module}_mutant", text.replace(mutant.original, mutant.mutated))
     path = work / f"{mutant.module}_mutant.sv"
     path.write_text(text)
     return path
@@ -150,8 +169,10 @@ def sby_file(mutant, mutated):
     names = " ".join(path.name for path in files)
     top = "miter"
     blackboxes = "".join(f" --blackboxed-module {module}" for module in mutant.cut)
+    ignore = "" if mutant.assertions else " --ignore-assertions"
+    partners = "".join(f" --top {module}" for _, module in mutant.partners)
     script = [
-        f"read_slang --ignore-assertions{blackboxes} {names} --top {mutant.module} --top {mutant.module}_mutant",
+        f"read_slang{ignore}{blackboxes} {names} --top {mutant.module} --top {mutant.module}_mutant{partners}",
         "proc",
     ]
     if mutant.cut:
@@ -172,7 +193,8 @@ def sby_file(mutant, mutated):
         files.append(HERE / wrapper)
         top = Path(wrapper).stem
         dut = f"{mutant.module}_mutant" if mutant.on_mutant else mutant.module
-        script.append(f"read_verilog -formal -sv -DDUT={dut} {Path(wrapper).name}")
+        defines = "".join(f" -D{macro}={module}" for macro, module in mutant.partners)
+        script.append(f"read_verilog -formal -sv -D{mutant.role}={dut}{defines} {Path(wrapper).name}")
     script += [f"hierarchy -top {top}", "proc", "flatten", "memory_map", "setundef -zero -init", "opt -fast"]
     if mutant.prove and mutant.induction:
         options, engine = ["mode prove", f"depth {mutant.induction}"], "smtbmc yices"
