@@ -247,8 +247,9 @@ either order. At power-up both are held low together with clk running.
    * - after the release of
      - the block accepts
    * - rst_n or axil_aresetn
-     - features and weights within 7 core cycles, counted from the first
-       edge that samples the reset high
+     - weights within 7 core cycles, counted from the first edge that
+       samples the reset high, and features from then on once CTRL.EN is 1
+       and no packet into LAYER's sets is under way
    * - axil_aresetn
      - AXI4-Lite transfers from the first control edge after the reset has
        left the register block

@@ -229,8 +229,8 @@ first result beat of row 1 to that of the last row) is:
        when the oldest group before it has left
 
 Both figures come from the testbench (test=workload, and the fault-free
-play of test=replay16). At CIN = 16 every third row takes 6 cycles more
-than the two before it, so the period stays below 19.8 for any height and
+play of test=replay16). At CIN = 16 a row takes 590 to 598 core cycles
+and settles at 592, so the period stays below 19.8 for any height and
 reads 19.7 over the four rows of test=replay16. Other channel counts are
 not measured.
 
@@ -453,9 +453,9 @@ Every field except ID and STATUS.BUSY resets to 0. Bits outside the
 listed fields read 0, and every rw field reads back as written, also a
 value that acts as another.
 
-BUSY rises within 5 core cycles after the frame's first feature beat has
-transferred. It falls once the frame's last group has passed its verdict, when up
-to 3C + 2 = 38 result beats of the frame may still wait at the port, and a
+BUSY rises within 3 core cycles after the frame's first feature beat has
+transferred. It falls once the frame's last group has passed its verdict,
+when up to 3C + 2 = 38 result beats of the frame may still wait at the port, and a
 core reset drops them. FEAT_TLAST_ERR is set by the time the frame's last
 result beat has left, WGT_ERR within 5 core cycles after the beat.
 
@@ -508,9 +508,10 @@ CHAN must be below CIN for the sites that name an input channel.
 
 Sites 2 and 3 strike as the weight is written and sites 4 and 5 as the
 pixel's checksums are committed, after its verdict. FAULT must therefore
-stay unchanged for 60 core cycles after the packet's last beat (sites 2
-and 3) or 26 after the frame's last result beat (sites 4 and 5), because
-a change before then cancels the strike.
+stay unchanged for 43 core cycles after the packet's last beat (sites 2
+and 3, longer by any replay in between) or 26 after the frame's last
+result beat (sites 4 and 5), because a change before then cancels the
+strike.
 
 Scan
 ----

@@ -336,7 +336,7 @@ beats at C = 12, 2,304 bits). That covers the groups in flight at 24 and
 not the 47 of the estimate, because the scheduler issues a row only once
 the merge can reserve its beats, so three groups limit the period to 19.8
 cycles (Interface, section Throughput). At 8 channels the estimate asks
-for four, so such a layer runs somewhat below one group every 12 cycles,
+for four, so such a layer runs at one group every 17 cycles instead of 12,
 which the specification allows because the rate goal is set at 32
 channels. At 32 channels D is only one cycle short of two periods. With
 two groups the measured period at CIN = 32 was 37.5 cycles, and with three
@@ -621,7 +621,7 @@ r - 1 in the line buffer until the pixel that last reads them has passed.
 
 A replay costs the time from the failed group's issue to its verdict, during
 which the feature stream is held, and lengthens the frame by CIN + 28 to
-CIN + 38 core cycles (65 at CIN = 32).
+CIN + 38 core cycles (66 at CIN = 32).
 Everything issued after the failed group is cancelled, however many groups
 that is, so results leave in stream order at any CIN. One
 epoch bit suffices, because a second failure can only come from a group of
