@@ -52,17 +52,17 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=cin8",
-      "+test=replay16",
-      "+test=residue",
+      "+test=cin8 +then=pointwise_odd +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=replay16 +verilator+rand+reset+2 +verilator+seed+145",
+      "+test=residue +verilator+rand+reset+2 +verilator+seed+70",
       "+test=column +then=element",
       "+test=segment +then=segment_even",
-      "+test=weight",
+      "+test=weight +verilator+rand+reset+2 +verilator+seed+45",
       "+test=tap +then=replay_taps",
       "+test=backpressure +then=reload",
-      "+test=layers",
+      "+test=layers +then=frame_start +verilator+rand+reset+2 +verilator+seed+39",
       "+test=resets",
-      "+test=axil"
+      "+test=axil +then=axil_order +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",
