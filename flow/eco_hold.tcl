@@ -48,10 +48,13 @@ foreach inst [$block getInsts] {
 foreach setting [split $::env(GROUTE_ADJUST) ,] {
   set_global_routing_layer_adjustment {*}[split $setting :]
 }
+# The round keeps 8 ps, above the 4 to 6 ps by which hold inside the partition reads worse in the flat timing. With
+# the ECO's 15 ps it added 632 cells where the worst slack was already +8.9 ps (run P23), 38,152 nets lost their
+# wires around them, and the router started from 16,657 violations against the kept wires.
 global_route -start_incremental
 foreach mode {0 1} {
   set_case_analysis $mode [get_ports scan_en]
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 8
 }
 set_case_analysis 0 [get_ports scan_en]
 
