@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cin8 +then=pointwise_odd +verilator+rand+reset+2 +verilator+seed+20",
-      "+test=replay16 +verilator+rand+reset+2 +verilator+seed+145",
+      "+test=replay16 +then=pointwise_stall +verilator+rand+reset+2 +verilator+seed+145",
       "+test=residue +verilator+rand+reset+2 +verilator+seed+70",
       "+test=column +then=element",
       "+test=segment +then=segment_even",

@@ -74,7 +74,9 @@ CASES = [
 # even columns, the opposite of "weight". The two frames of "frame_start" and of "frame_start16" use
 # the same sets and registers, so the second can follow the first at once. "pointwise_odd" loads its
 # pointwise set with 32 channels and then with 5, 3 and 1, and the frame reads channels 5, 3 and 1,
-# which each odd packet must leave as the packet before it wrote them.
+# which each odd packet must leave as the packet before it wrote them. "pointwise_stall" loads two
+# sets the same way, the second while frame 0 runs, and the bench stalls the weight stream inside
+# every pointwise packet.
 EXTRA_CASES = [
     Case("element", 23, [Frame(4, 2, 8, 31, height=0), Frame(2, 2, 8, 9, pw_set=1, height=1)],
          fault=fault_word(cm.SITE_ACCUMULATOR, part=6, chan=13, col=11, bit=23, persist=1), irq=True,
@@ -91,6 +93,8 @@ EXTRA_CASES = [
     Case("frame_start16", 29, [Frame(2, 3, 8, 8), Frame(2, 3, 8, 8)], junk=True),
     Case("pointwise_odd", 30, [Frame(1, 2, 8, 8, pw_set=2)], junk=True,
          pointwise_counts=(32, 5, 3, 1)),
+    Case("pointwise_stall", 31, [Frame(1, 2, 8, 8, pw_set=1), Frame(1, 2, 8, 8, pw_set=3)], junk=True,
+         pointwise_counts=(32, 7, 5, 3, 1)),
 ]
 
 

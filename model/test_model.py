@@ -514,6 +514,7 @@ EXPECTED_CASES = {
     "frame_start": (0, 0, [], 0),
     "frame_start16": (0, 0, [], 0),
     "pointwise_odd": (0, 0, [], 0),
+    "pointwise_stall": (0, 0, [], 0),
 }
 
 

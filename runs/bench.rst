@@ -680,3 +680,112 @@ nor the late stop; only the stalled scenarios do. Run B4 (signoff
 outside the reset path, which runs Q1 and Q2 proved equivalent earlier;
 those proofs were not run again. The gate-level simulation was not run on
 the new bench.
+
+Run B5: frame start, power-up phase, AXI4-Lite order, odd pointwise packets and the group rate
+-----------------------------------------------------------------------------------------------
+
+New bench scenarios, written from the interface specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario (run)
+     - first failure on the RTL before the mend
+   * - frame B queued behind frame A (layers, then frame_start)
+     - B's first beat taken 631 cycles before A's last result beat;
+       STATUS.BUSY read 0 after B's first beat was taken
+   * - LAYER or HEIGHT written after B's first beat
+     - 1,080 result beats differ from the model; with HEIGHT, the run stops
+       at result beat 1,800 of 2,160
+   * - a tap packet into B's set after B's first beat
+     - 65 beats of it taken before half of B's results
+   * - control reset or CTRL.EN cleared after B's first beat (CIN 16)
+     - no transfer for 12,000 cycles at feature beat 1,444 of 2,880
+   * - tap header on a lone frame's first beat, or one edge later
+     - the packet loads into the frame's set (three of four variants)
+   * - power-up with both resets low from time 0 for 16 to 24 cycles and
+       random flop states (six runs, seeds 2, 20, 39, 45, 70 and 145)
+     - seeds 45, 70 and 145: an AXI4-Lite output changed on a core edge that
+       is not a control edge, and a read was lost
+   * - a read and a write offered while a read response waits, writes while
+       a write response waits (axil, then axil_order)
+     - the LAYER read returned the value just written; a write address was
+       taken while the write before still waited for its response
+   * - a 32-channel pointwise set overwritten by packets of 5, 3 and 1
+       channels (cin8, then pointwise_odd)
+     - 720 of 720 result beats differ from the model
+   * - group rate at CIN 32, limit 32.0 (workload)
+     - 33.00 cycles a group
+
+The random power-up states come from Verilator's own random
+initialisation (+verilator+rand+reset+2 with a fixed seed); 8 of 150
+seeds failed on the old RTL, and the runs keep three that fail and three
+that pass. Bench run bench_m1 on the RTL with the frame, phase and
+AXI4-Lite mends (f54972b) passed 13 of 15; the odd pointwise packets and
+the group rate failed until their own mends. Run B5 (signoff --only
+lock,design,bench,coverage,mutants at 6a6b855):
+
+.. code-block:: text
+
+   conv_top
+   PASS  bench        15 of 15 items passed, 123 s
+   PASS  coverage     7 of 7 items passed, 196 s
+   PASS  mutants      2 of 2 items passed, 986 s
+   all:     96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   figures: bench_group_cycles=32 bench_group_cycles_cin16=19.68
+
+Lines 1,789 of 1,789 and branches 691 of 691 are covered. The survivors
+are 6 (part_linebuf.sv:310, the retire mask, numbered 7 in B4) and 93
+(part_seq.sv:73). With a pixel starting every CIN cycles, survivor 93's
+spacing is also held by the window fetch; tests/formal/run_equiv.py top93
+proved it equivalent again on the new part_seq (25 s), and the sequencer's
+other entries (part107, part107_spaced, part108, part94_steps) gave their
+expected results. The retire-mask proof was not run again, since
+part_linebuf did not change.
+
+Run Q3 is the new entry pw_odd of tests/formal/run_equiv.py
+(tests/formal/wload_odd.sv): conv_wgt drives part_wload through a copy of
+part_pwconv's port arbitration, with pointwise reads and engine requests
+free but for the rule that pointwise reads never take two cycles in a row
+(Specification, Memories). It proves (pdr, 115 s) that every completed
+pair is written within 4 cycles and that the odd half written with a
+packet's last even channel is the one that the macro held. It watches one
+word (pair 1 of set 2) and 14 of the 64 bits of each lane; with a free
+address pdr did not finish in 10 minutes, and a bounded check of depth 30
+passed. pw_odd_zero (the old zeroing) fails at step 23 and pw_odd_unpaced
+(no pacing in conv_wgt) at step 11.
+
+The partition's own configuration (designs/conv_part.json) still listed
+the old runs, so its first run on the new RTL (cov_p3) covered 976 of 986
+lines: the read-back of part_wload was never reached. With the same runs
+as the top (cov_p4):
+
+.. code-block:: text
+
+   conv_part
+   PASS  bench        15 of 15 items passed, 173 s
+   PASS  coverage     7 of 7 items passed, 178 s
+   PASS  mutants      2 of 2 items passed, 777 s
+   all:     93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Lines 986 of 986 and branches 377 of 377. The survivors are 17, 24, 91,
+95, 109 and 110, the earlier 17, 24, 90, 94, 107 and 108 under the new
+draw's numbers, and 96, new: rtl/part_wload.sv:194, last_beat inverted.
+That mutant sets last_valid on every other beat of a pointwise packet, so
+it writes the last pair as soon as the read-back returns; it differs from
+the RTL only when the stream stalls between the two beats of the packet's
+last channel, which no run did.
+
+The new scenario pointwise_stall (after replay16) loads two pointwise sets
+with 32 channels and then 7, 5, 3 and 1, one of them while a frame runs,
+with wgt_tvalid held low after the header, inside the first channel,
+before the last channel and for 3 to 12 cycles between the last channel's
+two beats, and runs a frame on each set. On a scratch RTL with last_beat
+inverted it fails ("result beat 8 is 06cd1b0cbfa925f0 last 0, expected
+ffe819e1e2ed122b", 480 of 1,440 result beats differ); pointwise_odd passes
+there. The partition's run after it (mut): bench 15 of 15, lines 986 of
+986, branches 377 of 377, mutants 28 of 30 and 16 of 20 control (94 set
+aside), survivors 17, 24, 91, 95, 109 and 110, with 96 caught by
+pointwise_stall.

@@ -214,6 +214,7 @@ module conv_tb;
   int wgt_gap = 0;
   int wgt_index;
   int wgt_ticket = 0;
+  int wgt_pause [WGT_MAX] = '{default: 0};
 
   stream_source u_feat_source (
     .clk         (clk),
@@ -222,6 +223,7 @@ module conv_tb;
     .first       (feat_first),
     .stop        (feat_stop),
     .gap_percent (feat_gap),
+    .pause       (0),
     .beat        (feat_mem[feat_index][64:0]),
     .tready      (feat_tready),
     .index       (feat_index),
@@ -237,6 +239,7 @@ module conv_tb;
     .first       (wgt_first),
     .stop        (wgt_stop),
     .gap_percent (wgt_gap),
+    .pause       (wgt_pause[wgt_index]),
     .beat        (wgt_mem[wgt_index][64:0]),
     .tready      (wgt_tready),
     .index       (wgt_index),
@@ -514,9 +517,13 @@ module conv_tb;
   int feat_watch = -1;
   longint feat_watch_cycle = 0;
 
+  longint wgt_taken_cycle [WGT_MAX];
+
   always @(posedge clk) begin
     if (wgt_tvalid && wgt_tready)
       wgt_accept_cycle <= cycle;
+    if (wgt_tvalid && wgt_tready && wgt_index < WGT_MAX)
+      wgt_taken_cycle[wgt_index] <= cycle;
     if (wgt_tvalid && wgt_tready && wgt_index == wgt_watch)
       wgt_watch_cycle <= cycle;
     if (feat_tvalid && feat_tready && feat_index == feat_watch)
@@ -865,8 +872,10 @@ module conv_tb;
       cfg_mem[i] = '1;
     for (int i = 0; i < FEAT_MAX; i++)
       feat_mem[i] = '1;
-    for (int i = 0; i < WGT_MAX; i++)
+    for (int i = 0; i < WGT_MAX; i++) begin
       wgt_mem[i] = '1;
+      wgt_pause[i] = 0;
+    end
     for (int i = 0; i < RES_MAX; i++)
       res_mem[i] = '1;
     for (int i = 0; i < QUEUE_MAX; i++) begin
@@ -1987,6 +1996,87 @@ module conv_tb;
     res_report_limit <= RES_MAX;
   endtask
 
+  // Every pointwise packet stalls after its header, inside its first
+  // channel, after its first pair and ahead of its last channel, and for 3
+  // to 12 cycles between the two beats of its last channel. A packet that
+  // ends on an even channel completes its read-back in that last stall and
+  // must still write the pair only with the channel's second beat.
+  localparam int LAST_PAUSE [4] = '{3, 6, 9, 12};
+
+  task automatic stall_pointwise(output int odd_packets);
+    int head;
+    int channels;
+    odd_packets = 0;
+    for (int p = 0; p < packets; p++) begin
+      if (packet_kind[p] == 2) begin
+        head = packet_start[p];
+        channels = int'(wgt_mem[head][4:0]) + 1;
+        wgt_pause[head] = 1 + p % 3;
+        wgt_pause[head + 1] = 2;
+        if (channels > 2) begin
+          wgt_pause[head + 4] = 1;
+          wgt_pause[head + 2 * channels - 2] = 5;
+        end
+        wgt_pause[head + 2 * channels - 1] = LAST_PAUSE[p % 4];
+        if (channels % 2 == 1)
+          odd_packets = odd_packets + 1;
+      end
+    end
+  endtask
+
+  // Frame 0's set loads ahead of it and frame 1's while frame 0 runs, with
+  // the pointwise reads of the column engines competing for the weight
+  // memory. Frame 1 starts once every packet is in.
+  task automatic test_pointwise_stall();
+    int odd_packets;
+    int stalled;
+    int head;
+    int last;
+    if (frames != 2 || wgt_total == wgt_early || layer[1][9:8] == layer[0][9:8])
+      fail("pointwise_stall case must be two frames on two pointwise sets, the second loaded late");
+    stall_pointwise(odd_packets);
+    power_up();
+    res_mode <= 0;
+    res_report_limit <= 4;
+    results_start();
+    run_job(JOB_PROLOGUE, fault_value, "");
+    wgt_start(0, wgt_early, 0);
+    settle();
+    wait_weights(wgt_early);
+
+    feat_start(0, feat_frame0, 0);
+    settle();
+    wait_features(1);
+    wgt_start(wgt_early, wgt_total, 0);
+    second_frame_registers();
+    wait_results(res_frame0);
+    wait_weights(wgt_total);
+    settle();
+    if (wgt_accept_cycle >= res_frame0_cycle)
+      fail("weights for frame 1 were still arriving at the last result of frame 0");
+
+    feat_start(feat_frame0, feat_total, 0);
+    wait_features(feat_total);
+    wait_results(res_total);
+    settle();
+    check_end();
+    if (res_wrong_count > 4)
+      fail($sformatf("%0d of %0d result beats differ from the model", res_wrong_count, res_total));
+    res_report_limit <= RES_MAX;
+
+    // the stalls must have reached the port
+    stalled = 0;
+    for (int p = 0; p < packets; p++) begin
+      head = packet_start[p];
+      last = head + 2 * (int'(wgt_mem[head][4:0]) + 1);
+      if (packet_kind[p] == 2 && wgt_mem[head][0] == 1'b0 &&
+          wgt_taken_cycle[last] - wgt_taken_cycle[last - 1] > longint'(LAST_PAUSE[p % 4]))
+        stalled = stalled + 1;
+    end
+    if (stalled != odd_packets || odd_packets < 2)
+      fail($sformatf("%0d of %0d odd pointwise packets stalled inside their last channel", stalled, odd_packets));
+  endtask
+
   // One request at a time. A read of ID waits for rready while a read and a
   // write of LAYER are offered in one control cycle, one to three control
   // cycles after the read of ID was taken. The read returns the value before
@@ -2242,6 +2332,8 @@ module conv_tb;
       test_axil();
     else if (test_name == "pointwise_odd")
       test_pointwise_odd();
+    else if (test_name == "pointwise_stall")
+      test_pointwise_stall();
     else if (test_name == "axil_order")
       test_axil_order();
     else if (test_name == "frame_start")

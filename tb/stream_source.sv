@@ -5,6 +5,7 @@ module stream_source (
   input  int          first,
   input  int          stop,
   input  int          gap_percent,
+  input  int          pause,
   input  logic [64:0] beat,
   input  logic        tready,
   output int          index,
@@ -14,12 +15,14 @@ module stream_source (
 );
 
   int seen_restart;
+  int quiet;
 
   assign tdata = beat[63:0];
   assign tlast = beat[64];
 
   initial begin
     seen_restart = 0;
+    quiet = 0;
     index = 0;
     tvalid = 1'b0;
   end
@@ -33,14 +36,19 @@ module stream_source (
     if (fresh) begin
       seen_restart = restart;
       next = first;
+      quiet = 0;
     end else if (tvalid && tready) begin
       next = index + 1;
+      quiet = pause;
+    end else if (quiet > 0) begin
+      quiet = quiet - 1;
     end
     index <= next;
 
+    // PAUSE holds tvalid low for that many cycles after the beat at INDEX
     if (!fresh && tvalid && !tready)
       tvalid <= 1'b1;
-    else if (enable && next < stop && int'($urandom_range(99)) >= gap_percent)
+    else if (enable && next < stop && quiet == 0 && int'($urandom_range(99)) >= gap_percent)
       tvalid <= 1'b1;
     else
       tvalid <= 1'b0;
