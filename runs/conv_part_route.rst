@@ -327,3 +327,32 @@ net of the views was unannotated: the partition view gave clock tree paths
 of 153.2 to 257.6 ps, against 216.1 to 321.3 ps with the sign-off SPEF. The
 views now read their own SPEF before the timing model is written; R7's views
 are the first so written (SS: 160.3 to 228.0 ps), R6's were not.
+
+Run P23: the second hold round
+------------------------------
+
+Run P23 is ``make views-part`` at 1fe62b8 in an empty build folder, the
+same partition as U2 (the balanced tree and the mem_tap straps), to find
+why U2's second hold round left router faults. It repeats U2 exactly up to
+that round. Before the ECO setup read +14.94 ps and hold -3.05 ps; the ECO
+repaired hold with 15 ps of margin and routed every wire again, which left
+hold at +8.92 ps (FF, scan_en 0) and +10.21 ps (scan_en 1). The second
+round then repaired to its own 15 ps:
+
+.. code-block:: text
+
+   hold round: 632 cells added
+   hold round: 38152 nets routed again
+   [INFO DRT-0199]   Number of violations = 16657.
+
+Every signal net of a cell within 2 um of a new cell loses its wires, so
+632 cells spread over the partition took 38,152 nets, nearly half of
+them, and the router began against the wires that it kept. U2 ended this
+way with 635 faults. The round now keeps 8 ps of margin (commit 2e76b2e),
+above the 4 to 6 ps by which hold inside a partition reads worse in the
+flat timing, so it acts on real misses only. P23's round was stopped and
+run again with 8 ps: 0 cells, and the partition went on to its views
+unchanged. Its finishing stage reads setup +0.03 ps and hold +32.3 ps at
+SS on its own extraction; the ECO's own report after its routing read
+-50.1 ps (TNS -271.5 ps), and the difference was not traced. P23 is the RTL before 6a6b855 and
+was used only for the top's trial T14; it was not signed off.

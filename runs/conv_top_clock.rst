@@ -389,3 +389,74 @@ found no routes, so hold.tcl had to write guides for the drawn nets. Eleven
 clock pins came over 70 ps at SS, two at the half nodes' inputs on drawn
 nets, and the last trunk net, which also feeds the divider's gate, was
 left to the router. It is not merged.
+
+Run T14: the input window
+-------------------------
+
+Run T14 took the top at 2e76b2e (the present RTL and flow) from synthesis
+through global routing on run P23's partition views, to read the tree and
+the input hold repair before the top is rebuilt. The placement gate found
+no unconstrained endpoint. At the tree stage the partitions' branches lie
+at 489.3 to 490.4 ps, with their views' insertion, and 22 of the 80 taps
+come later. The late taps are not the large ones (tap 6_2, 119 pins, at
+488.0 ps) but those in the side margins at the end of long feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - pins
+     - place (um)
+     - feed
+     - branch mean (ps)
+   * - 2_0
+     - 4
+     - 3, 18
+     - 82 um along the spine from column 0's tap node, 150 um down the west
+       margin, three BUFx16f
+     - 534.6
+   * - 2_37
+     - 108
+     - 164, 179
+     - three BUFx16f from column 0's tap node
+     - 533.2
+   * - 2_32
+     - 109
+     - 3, 182
+     - three BUFx16f from column 0's tap node
+     - 503.9
+   * - 6_7
+     - 59
+     - 671, 153
+     - three BUFx16f from column 3's tap node, down the east margin
+     - 511.8
+
+A smaller TAP_PINS would not move them, so it was left at 120.
+
+Global routing's hold repair added 831 buffers at SS in the functional
+mode (worst -105.0 ps, core_pin_rst_n_reg/D), 12 at SS in shift mode, 677
+at FF in the functional mode (worst -61.5 ps, u_dist.u_wgt.pin_data[20]_reg/D,
+after the SS buffers) and 120 at FF in shift mode. Setup at SS then reads
+-154.8 ps (TNS -11.3 ns), every one of the worst endpoints a feature or
+weight pin register:
+
+.. code-block:: text
+
+   644.74  644.74   clock network delay (propagated)
+   455.00 1099.74 v input external delay
+    33.13 1135.60 v hold18908/Y (BUFx2_ASAP7_75t_R)
+   ...                                             (ten hold buffers)
+     0.15 1436.19 v u_dist.pin_data[5]_reg/D (SDFHx1_ASAP7_75t_R)
+   482.38 1391.38   clock network delay (propagated)
+   -97.16   slack (VIOLATED)
+
+The budgets count from the mean arrival at the port registers, through a
+-reference_pin. For setup the reference register's clock is taken late
+(644.7 ps) and the pin register's early (482.4 ps), and for hold the other
+way, with no common-path credit, so the input's setup check keeps 292 ps
+of its 454 ps before uncertainty and setup time, and the hold check asks
+for about as much delay as the two branches differ. The hold buffers that
+FF asks for are 2.5 times as slow at SS, so the window between the two
+checks closes on the inputs. This is the cause of F31's 78 setup misses
+on the inputs. The derate grows with the insertion at the port registers,
+so only a shorter tree to them narrows it; that was not tried.

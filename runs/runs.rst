@@ -1360,3 +1360,53 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - the ECO's hold round left 635 router faults after two repair passes (F29: none); a third pass was running when the work stopped
      - registers 179.2 to 213.3 ps from the clock pin after routing, midpoint of early and late at SS with the derates (F29 by the same measure: 166.6 to 237.8 ps)
      - clock_trees.rst
+   * - B5
+     - both
+     - signoff --only lock,design,bench,coverage,mutants at 6a6b855 (top) and 3b738af (partition), with the scenarios for the frame start, the power-up phase, the AXI4-Lite order, odd pointwise packets and the group rate
+     -
+     -
+     -
+     -
+     -
+     - 15 of 15 at both levels, lines and branches 100%, mutants 29 of 30 (top) and 28 of 30 (partition), bench_group_cycles 32.0
+     - bench.rst
+   * - Q3
+     - conv_part
+     - tests/formal/run_equiv.py pw_odd, pw_odd_zero, pw_odd_unpaced
+     -
+     -
+     -
+     -
+     -
+     - the read-back proof holds (pdr, one watched word); fails on the old zeroing (step 23) and without the pacing (step 11)
+     - bench.rst
+   * - G2, G3
+     - both
+     - the placement gate without its waiver, on a constraint file with one output left out (partition) and on a partition view with one output arc taken out (top)
+     -
+     -
+     -
+     -
+     -
+     - both stop with "check_setup found problems" (feat_free; eight tile_spine registers behind syn_col_err[11]); with the committed files the top's gate passes (T14)
+     - runs.rst
+   * - P23
+     - conv_part
+     - make views-part at 1fe62b8 in an empty build, U2 repeated
+     - +0.03 at the finishing stage
+     - 0.0
+     - +8.92 before the second hold round
+     -
+     - the second hold round added 632 cells, took the wires of 38,152 nets and began at 16,657 violations; run again with 8 ps of margin: 0 cells
+     -
+     - conv_part_route.rst
+   * - T14
+     - conv_top
+     - the top at 2e76b2e from synthesis through global routing on P23's views
+     - -154.8 after global routing (input ports)
+     - -11,335
+     - met after the hold sessions
+     -
+     -
+     - partitions' branches 489.3 to 490.4 ps at the tree stage, the margin taps up to 534.6 ps; 1,640 hold buffers in four sessions
+     - conv_top_clock.rst

@@ -12,44 +12,46 @@ checker.
 
 ![conv_top after the routed repair in run A7, with no router fault: eight partitions, the top's logic in the spine and channels, the result port's output stage in the east margin beside the result pins](runs/conv_top_a7.png)
 
-## Work after F29
+## Work after release 1.1
 
-The commits after F29 change the RTL once and the clock structure, the
-power grid and the top's placement, and no `make signoff` has run on them
-yet. The partition and the top have each been built with most of them,
-and the records in runs/ give every figure below.
+No `make signoff` has run since F29, and neither level is signed off on
+the present commit. Release 1.1 (F29's layout, tag v1.1) stands as the
+last signed-off partition and the last routed top. The records in runs/
+give every figure below.
 
-- **RTL**: the result port stops on its own copy of the pin reset beside
-  the result pins (RTL freeze below, design review D5). The bench passes 15
-  of 15 with reset scenarios that pin the port's entry to the exact edge,
-  coverage is complete and 29 of 30 mutants are caught (run B4).
-- **Top clock**: the trunk and H-tree are SLVT inverters, every top
-  register hangs on a tap fed from a column node or from the control
-  clock's new return trunk, and the taps' delay stages are SLVT. The
-  result port's output stage is held beside the result pins. Run A7 built
-  the top with these from the RTL and routed it with 0 router faults, and
-  run F31 ran sign-off's slack, clocks, electrical and routing checks on
-  it, with F29's partition:
-  - the reset path is met, res_tready's path to res_tvalid_reg misses by
-    5.2 ps (F30: 61.7 ps), and setup misses by 66.9 ps at SS on 92
-    endpoints, 78 of them fed from the feature, weight and reset inputs,
-    which carry hold buffers from the global-route stage;
-  - the port registers meet their limit at TT and FF and read 45.8 ps at
-    SS (limit 45.5 ps);
-  - 36 pins are over the slew limit at SS (F29: 53);
-  - flat at SS (run X4) the control clock meets 700 ps and 100 ps of skew
-    (661.0 and 39.6 ps), and the core clock reads 714.0 ps with 145.9 ps
-    of skew (F29: 723.6 and 113.5 ps).
-- **Later, not yet routed at the top**: each column's taps on a node of
-  their own (A8), the partition's tree rebuilt as one balanced tree
-  (T13g), and power straps over the partitions' pins and the partition's
-  mem_tap macros (estimates I5 and I7 within the specification's shares).
-  The partition built with its new tree and straps (run U2) routes with
-  its registers 179.2 to 213.3 ps from the clock pin (F29 by the same
-  measure: 166.6 to 237.8 ps), but its ECO's hold round left 635 router
-  faults, and its sign-off has not run.
-- The hand-off's derated timing now times the registers behind clock
-  gates in shift mode, and agrees with sign-off within 1 ps (run J1).
+- **RTL** (RTL freeze below): a frame starts at the feature port, the
+  control phase agrees with the divider after power-up, the AXI4-Lite
+  port takes one request at a time, odd pointwise packets keep the odd
+  channel of their last pair, and a pixel starts every CIN cycles, so 32
+  channels run at 32.0 cycles a group. Run B5: the bench passes 15 of 15
+  at both levels with scenarios that failed before each mend, lines and
+  branches are covered in full, and mutants are caught 29 of 30 at the
+  top and 28 of 30 at the partition. Earlier, the result port's reset copy
+  (design review D5, run B4).
+- **Flow**: the placement gate fails on any unconstrained endpoint at both
+  levels (runs G2 and G3 show it failing on a dropped constraint and on a
+  partition view without one output arc); the kit's graded libraries time
+  the clock gates' rising arc in every mode, so the flow's shift-mode
+  hold repair sees the registers behind clock gates; the partition's
+  second hold round keeps 8 ps of margin (run P23: with 15 ps it added 632
+  cells where hold was already +8.9 ps and left the router 16,657
+  violations, the cause of U2's 635 faults).
+- **Partition**: run P24 builds conv_part from the present RTL and flow.
+  After routing it read setup +12.8 ps and hold -1.9 ps at SS and FF, and
+  after the ECO +7.6 and -2.8 ps; its second hold round added 9 cells. It
+  had not reached its views or sign-off when this state was written.
+- **Top**: not rebuilt on the present RTL. Run T14 took it through global
+  routing on P23's views. Its tree's late taps are the side-margin taps at
+  the end of long feeds, up to 45 ps after the partitions, and its input
+  pin registers need so many hold buffers (1,640 in four sessions) that
+  setup at SS reads -154.8 ps on the feature and weight inputs: the budgets
+  count from the port registers' mean arrival through a reference pin, and
+  each check loses the derate on the whole tree (runs/conv_top_clock.rst).
+  This is also the cause of F31's 78 setup misses on the inputs.
+- The top's last routed build is A7 (at b88020b) with F31's sign-off
+  figures: setup -66.9 ps at SS on 92 endpoints, res_tready -5.2 ps, port
+  registers 45.8 ps at SS (limit 45.5), 36 slew pins, and flat (X4) the
+  core clock at 714.0 ps with 145.9 ps of skew.
 
 ## State after release 1.1
 
@@ -150,11 +152,11 @@ typical-only SRAM views, so it is an estimate.
 | clock slew, conv_part | 60 ps at TT | 44.8 ps | F22 |
 | clock wires over 25 um on trunk layers | every one | conv_part 0 of 10 off M5 and M6; conv_top 0 of 73 off M6 and M7 | F29 |
 | static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 6.53 mV on VDD (sign-off 0.933% of 0.7 V, pass); conv_top 12.7 mV on VDD (1.82%, pass) and 12.9 mV on VSS (1.84%, pass), both at partitions' supply pins, 0.3 mV over the top's share; F27 read 14.7 mV on VSS in the west margin (2.10%, fail) | F29 |
-| throughput at 32 channels | at most 33 cycles a group | 33.0 (19.7 at 16 channels) | F22 |
+| throughput at 32 channels | at most 32 cycles a group (eight 16-channel output pixels every 32 cycles) | 32.0 (19.68 at 16 channels) | B5 |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
-| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 cases at both levels; lines and branches 100% | F22 |
-| mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivor 7 proved equivalent under the specification's rules (Q2), 93 (Q1) | F22 |
-| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20; survivors 17 and 90 proved equivalent under the specification's rules (Q2); 24, 94, 107 and 108 are listed misses (runs/bench.rst) | F22 |
+| bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 runs at both levels; lines and branches 100% (1,789 and 691 at the top, 986 and 377 in the partition) | B5 |
+| mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors 6 (the retire mask, proved equivalent in Q2) and 93 (proved again on the new sequencer) | B5 |
+| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20; survivors 17, 24, 91, 95, 109 and 110, the earlier 17, 24, 90, 94, 107 and 108 (runs/bench.rst) | B5 |
 | gate-level bench | all runs pass | 24 of 24 at each level | F22 |
 | netlist against RTL | equal | equal at both levels (equiv and rtl pass) | F22 |
 | SLVT share | at most 32% of cells | 2.5% conv_part, 8.6% conv_top, 2.8% over the hierarchy | F29 |
@@ -168,7 +170,7 @@ typical-only SRAM views, so it is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit b88020b (the last change to rtl/).
+The RTL is frozen at commit 6a6b855 (the last change to rtl/).
 The first full pass called for one RTL change, the tap slot rule of design
 review D3, which a failing bench case found. The top's timing at global
 routing (runs R12, R13 and R15) called for a second, design review D4.
@@ -188,6 +190,29 @@ placement or repair closed it. Since b88020b conv_merge takes the stop
 from its own copy of the pin register (port_rst_n) beside the result pins.
 res_tvalid now falls one core cycle later, still a cycle before the core
 reset tree reaches the merge (Specification, section Resets).
+
+Simulation against the interface specification then found four defects
+and one missed requirement, mended in commits f54972b, 8148083 and
+6a6b855, each with bench scenarios that fail before the mend (runs/bench.rst,
+run B5):
+
+- A frame now starts at the feature port. Between frames feat_tready opens
+  only after the previous frame's last verdict and the 31-cycle guard,
+  with CTRL.EN set and no packet under way into LAYER's sets, and the frame
+  registers, STATUS.BUSY and the hold of the frame's weight sets follow on
+  the next edge. A port counter passes exactly 240 x G x H beats, and a
+  frame whose first beat has been taken completes after a control reset or
+  CTRL.EN cleared.
+- ctrl_phase and the core's phase flop take the divider's next value, so
+  they agree with the divider one edge after power-up from any state.
+- The AXI4-Lite port takes no read address while a read response waits and
+  no write while a write response waits.
+- A pointwise packet that ends on an even channel reads its last pair word
+  back and keeps the odd channel (the weight memory has no write mask), and
+  the weight port holds two more cycles after it (proof in
+  tests/formal/wload_odd.sv, run Q3).
+- A pixel starts every CIN cycles, not CIN + 1, so 32 channels run at 32.0
+  cycles a group, the requirement's figure (33.0 before).
 
 ## Layout of the repository
 
