@@ -560,3 +560,51 @@ failing case are the review's own.
        state the tracks that the clock wires take there.
      - routed top
      - open: A7 routed with 0 router faults on this path
+
+Frame start and weight read-back review
+---------------------------------------
+
+The frame start at the feature port, the read-back of a pointwise
+packet's last pair and the pixel start every CIN cycles were reviewed from
+the interface specification, the specification's Feature stream, Weight
+loading and Memories sections and the RTL changes, by working cases cycle
+by cycle. No fault was found in the read-back or the pixel cadence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - Y1
+     - A LAYER write taking effect one or two core cycles before a frame's
+       first beat, with a tap packet into the new set already past its
+       first payload beat: the start block compares the packet with
+       LAYER's sets as they stood two cycles earlier, the frame loads the
+       new set, and the early pixels read a mix of old and new taps.
+     - low
+     - None. The host has already broken the rule that every packet a
+       frame uses is accepted before its first beat (Interface, Weight
+       stream). Judging the start block and the frame registers from one
+       LAYER sample would close it.
+     - no test
+     - open
+   * - Y2
+     - A write that clears CTRL.EN still lets a first beat in on the two
+       core edges after its control edge, which no document stated.
+     - low
+     - The latency is stated (Interface, Feature stream).
+     - no test
+     - closed in the documents
+   * - Y3
+     - Site 2 aimed at the odd channel of a pair that a packet ending on
+       the even channel writes back does not strike, which the Interface
+       did not say.
+     - low
+     - Stated (Interface, Fault injection).
+     - no test
+     - closed in the documents

@@ -134,7 +134,9 @@ previous frame's last beat, and only while CTRL.EN is 1. At that beat the
 core loads LAYER and HEIGHT into its own frame registers, and the frame
 uses those values to its end, whatever is written to the registers
 meanwhile. The first beat of a new frame waits for the frame guard
-(section Throughput).
+(section Throughput). A write that clears CTRL.EN stops new frames from
+the third core edge after the control edge that takes it, so a first beat
+can still be accepted on the two core edges before.
 
 Weight stream
 ~~~~~~~~~~~~~
@@ -506,7 +508,9 @@ CHAN must be below CIN for the sites that name an input channel.
        the pixel's E[CHAN] is added
      - segment check
 
-Sites 2 and 3 strike as the weight is written and sites 4 and 5 as the
+Site 2 does not strike the odd channel of the pair that a packet ending
+on an even channel writes back, since that channel is not loaded. Sites 2
+and 3 strike as the weight is written and sites 4 and 5 as the
 pixel's checksums are committed, after its verdict. FAULT must therefore
 stay unchanged for 43 core cycles after the packet's last beat (sites 2
 and 3, longer by any replay in between) or 26 after the frame's last
