@@ -356,3 +356,12 @@ unchanged. Its finishing stage reads setup +0.03 ps and hold +32.3 ps at
 SS on its own extraction; the ECO's own report after its routing read
 -50.1 ps (TNS -271.5 ps), and the difference was not traced. P23 is the RTL before 6a6b855 and
 was used only for the top's trial T14; it was not signed off.
+
+Run P24 is ``make views-part`` of the present partition (the RTL of
+6a6b855 and the flow of 2e76b2e) in an empty build folder. After routing
+it read setup +12.76 ps and hold -1.86 ps, and after the ECO (4,623 cells
+added or resized) +7.61 ps and -2.81 ps. Its second hold round added 9
+cells and took the wires of 1,089 nets; the router stopped once at pin
+access (DRT-1231 on u_check.pending[40][22]_reg), routed again to 31
+violations, and its repair pass was running when this record was written,
+so P24 has no views or sign-off yet.

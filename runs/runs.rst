@@ -1410,3 +1410,23 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      -
      - partitions' branches 489.3 to 490.4 ps at the tree stage, the margin taps up to 534.6 ps; 1,640 hold buffers in four sessions
      - conv_top_clock.rst
+   * - P24
+     - conv_part
+     - make views-part of the present partition (the RTL of 6a6b855, the flow of 2e76b2e) in an empty build
+     - +12.76 after routing, +7.61 after the ECO
+     - 0.0
+     - -1.86 after routing, -2.81 after the ECO
+     -
+     - 0 after routing; the second hold round added 9 cells and took 1,089 nets, met DRT-1231 once and routed again to 31 violations, and its repair pass was running when this state was written
+     -
+     - conv_part_route.rst
+   * - CI24
+     - both
+     - .ci/run on a clean clone of 3b738af, empty HOME, six shared cores
+     -
+     -
+     -
+     -
+     -
+     - every part passed in 35.9 minutes, the two mutation runs 955 s (top) and 578 s (partition)
+     -

@@ -37,9 +37,10 @@ give every figure below.
   cells where hold was already +8.9 ps and left the router 16,657
   violations, the cause of U2's 635 faults).
 - **Partition**: run P24 builds conv_part from the present RTL and flow.
-  After routing it read setup +12.8 ps and hold -1.9 ps at SS and FF, and
-  after the ECO +7.6 and -2.8 ps; its second hold round added 9 cells. It
-  had not reached its views or sign-off when this state was written.
+  It routed with 0 violations and read setup +12.8 ps and hold -1.9 ps,
+  and +7.6 and -2.8 ps after the ECO. Its second hold round added 9 cells
+  and left 31 router violations after routing again, with a repair pass
+  running, so it has no views or sign-off yet.
 - **Top**: not rebuilt on the present RTL. Run T14 took it through global
   routing on P23's views. Its tree's late taps are the side-margin taps at
   the end of long feeds, up to 45 ps after the partitions, and its input
