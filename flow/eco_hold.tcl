@@ -208,6 +208,34 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   route_once
 }
+
+# Faults that the passes leave are routed away as in the ECO: every wire is destroyed and the block is routed again
+# from fresh guides. Run P24's first pass went from 31 violations to 162 in the router's first round on the 18 nets
+# that it was given. A fault left after that stops the stage.
+proc count_faults {} {
+  global reports
+  set channel [open $reports/eco_hold_drc.rpt]
+  set text [read $channel]
+  close $channel
+  return [regexp -all {violation type:} $text]
+}
+set faults [count_faults]
+puts "hold round: $faults router violations after the incremental passes"
+if {$faults > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion \
+    -congestion_report_file $reports/eco_hold_congestion_full.rpt
+  route_once
+  set faults [count_faults]
+  puts "hold round: $faults router violations after routing every wire again"
+  if {$faults > 0} {
+    error "the hold round left $faults router violations"
+  }
+}
 write_db $out/eco_hold.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
