@@ -78,6 +78,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Each new cell keeps two sites free on either side, so that it is not pressed between the pins of its neighbours.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $added] -left 2 -right 2
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -97,8 +105,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router stopped at pin access (DRT-1231) on cells beside new ones whose nets it was not given (run R18, four
-# times), so the signal nets of every cell within 2 um of an added or moved cell lose their wires as well.
+# The nets of the new and moved cells lose their wires, with those of the cells that touch them. With the signal nets
+# of every cell within 2 um of them (1,089 nets for 9 cells), the router left 31 violations in the dense corners of
+# the checker and the weight loader, and as many after routing every wire again (run P25); with the touching cells
+# alone (88 nets) and the padding above, it routed them clean (trial P25b).
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -113,7 +123,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
 }
-set reach 2000
+set reach 0
 foreach inst $moved {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
@@ -209,32 +219,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   route_once
 }
 
-# Faults that the passes leave are routed away as in the ECO: every wire is destroyed and the block is routed again
-# from fresh guides. Run P24's first pass went from 31 violations to 162 in the router's first round on the 18 nets
-# that it was given. A fault left after that stops the stage.
-proc count_faults {} {
-  global reports
-  set channel [open $reports/eco_hold_drc.rpt]
-  set text [read $channel]
-  close $channel
-  return [regexp -all {violation type:} $text]
-}
-set faults [count_faults]
-puts "hold round: $faults router violations after the incremental passes"
+# A fault that the passes leave stops the stage, instead of reaching sign-off.
+set channel [open $reports/eco_hold_drc.rpt]
+set faults [regexp -all {violation type:} [read $channel]]
+close $channel
 if {$faults > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion \
-    -congestion_report_file $reports/eco_hold_congestion_full.rpt
-  route_once
-  set faults [count_faults]
-  puts "hold round: $faults router violations after routing every wire again"
-  if {$faults > 0} {
-    error "the hold round left $faults router violations"
-  }
+  error "the hold round left $faults router violations"
 }
 write_db $out/eco_hold.odb
 
