@@ -365,3 +365,62 @@ cells and took the wires of 1,089 nets; the router stopped once at pin
 access (DRT-1231 on u_check.pending[40][22]_reg), routed again to 31
 violations, and its repair pass was running when this record was written,
 so P24 has no views or sign-off yet.
+
+Run P25: the partition of sign-off run F32
+------------------------------------------
+
+Run P25 is the partition's part of ``make signoff`` (run F32) in an empty
+build folder, the RTL of 6a6b855. Up to the ECO it repeats P24 to the
+hundredth of a picosecond: routed with 0 violations, setup +12.76 ps and
+hold -1.86 ps, and +7.61 ps and -2.81 ps after the ECO (4,623 cells). On
+this machine the stages took 52 s (synthesis), 340 s (global placement),
+225 s (tree), 678 s (global routing), 817 s (detailed routing) and
+1,068 s (ECO).
+
+The second hold round of commit cce4fcd added the same 9 hold buffers and
+took the wires of 1,089 nets, those of every cell within 2 um of them. The
+router stopped once at pin access (DRT-1231 on
+u_check.pending[40][22]_reg/SI), then stalled at 31 violations from its
+seventh round on: 3 shorts, 9 end-of-line keep-outs, 7 metal spacings, one
+cut spacing and 10 rechecks, all in the dense corner of the checker (x 102
+to 135 um, y 130 to 156 um) and among the weight loader's tap buffers (x 57
+to 61 um, y 35 to 37 um), each within a few um of a new buffer. Three
+repair passes on the 18 nets named in the faults left 31, and so did a
+full reroute from fresh guides (17,096 violations in its first round, 31
+from its seventh), so the stage stopped with an error. Three trials from
+the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - padding of the new cells
+     - nets routed again
+     - threads
+     - result
+   * - P25a
+     - one site a side (the same places)
+     - 1,089 (2 um)
+     - 10
+     - DRT-1231 at the same pin; stopped
+   * - P25c
+     - two sites a side
+     - 1,090 (2 um)
+     - 5
+     - DRT-1231 at the same pin; stopped
+   * - P25b
+     - two sites a side
+     - 88 (the cells that touch them)
+     - 10
+     - 148, 3, 0 violations; hold +8.01 ps in both modes
+
+The stage now keeps P25b's settings, and any violation that it leaves stops
+it. Run again by make, it repeated P25b (0 violations, 611 s). The
+finishing stage read setup +7.39 ps and hold +27.76 ps on its own
+extraction. The layout after the finishing stage, drawn by flow/picture.py
+from the stage's cell boxes (light blue: logic, green: buffers and
+inverters, dark blue: flops, red: clock gates, dark red: memories):
+
+.. image:: conv_part_p25.png
+
+Sign-off of P25 is in runs/signoff.rst (run F32).

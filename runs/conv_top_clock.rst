@@ -460,3 +460,66 @@ FF asks for are 2.5 times as slow at SS, so the window between the two
 checks closes on the inputs. This is the cause of F31's 78 setup misses
 on the inputs. The derate grows with the insertion at the port registers,
 so only a shorter tree to them narrows it; that was not tried.
+
+Run T15: the input window on both corners
+-----------------------------------------
+
+Run T15 is the top's part of sign-off run F32 (the RTL of 6a6b855 and the
+flow of 2e76b2e, on run P25's partition views). Its global-routing stage
+added 885 hold buffers at SS in the functional mode, 86 at SS in shift
+mode, 496 at FF in the functional mode and 106 at FF in shift mode. Read
+again on that stage's database with OpenSTA (global-route parasitics, one
+corner a session, as the flow's sessions), setup at SS is -115.0 ps (TNS
+-7.87 ns), every one of the worst endpoints a feature pin register. The
+path from feat_tdata[14] to u_dist.pin_data[14]_reg carries eleven hold
+buffers and its input buffer, 405.2 ps at SS and 160.5 ps at FF. Its
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - reference register (clock taken)
+     - pin register (clock taken)
+     - difference
+     - slack
+   * - setup at SS
+     - u_merge.fifo[32][17]_reg, column 3, tap 6_3 (late, 586.2 ps)
+     - u_dist.pin_data[14]_reg, column 0, tap 2_7 at the end of a
+       two-buffer feed (early, 477.0 ps)
+     - 109.2 ps
+     - -115.0 ps
+   * - hold at SS
+     - the same (early, 469.7 ps)
+     - the same (late, 592.8 ps)
+     - 123.0 ps
+     - +200.3 ps
+   * - hold at FF
+     - part_feat_halo[3]_reg, column 2, tap 5_5 behind three BUFx4 delay
+       stages (early, 349.7 ps)
+     - the same (late, 462.1 ps)
+     - 112.4 ps
+     - +39.5 ps
+
+Each corner's session picks its own reference, the register nearest that
+corner's mean arrival. What closes the window:
+
+- The shared trunk from clk to the spine root counts against both checks:
+  setup at SS takes it late for the reference (242.8 ps) and early for the
+  pin register (190.8 ps), 52.0 ps apart, and hold at FF 41.5 ps the
+  other way. The reports give 0.00 ps of clock reconvergence pessimism on
+  these paths, so the common path earns no credit.
+- At SS the two registers' clocks, each taken halfway between early and
+  late, lie 7 ps apart, so the derates alone take 109 ps from setup and
+  123 ps from hold there. SS alone leaves room: hold asks for about 117 ps
+  of data delay and setup allows about 290.
+- At FF the hold check finds 112.4 ps between the reference taken early
+  and the pin register taken late, and asks for 121 ps of data delay on
+  the input. Buffers that give it cost 2.5 times as much at SS (405.2
+  against 160.5 ps on this path), so FF hold and SS setup cannot both be
+  met with buffers. The FF session sees no SS setup and buffers until FF
+  hold is met.
+
+Not tried: less insertion at the port registers, or a reference and pin
+registers on branches of the same make-up, so that the derates and the
+difference between the corners shrink together.
