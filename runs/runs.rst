@@ -1430,3 +1430,33 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      -
      - every part passed in 35.9 minutes, the two mutation runs 955 s (top) and 578 s (partition)
      -
+   * - P25
+     - conv_part
+     - the partition's stages of make signoff (F32), started at cce4fcd and again at 97431dc, in an empty build
+     - +12.76 after routing, +7.61 after the ECO, +7.39 at the finishing stage
+     - 0.0
+     - -2.81 after the ECO, +8.01 after the second hold round
+     -
+     - 0 after routing; at cce4fcd the second hold round's 9 buffers and 1,089 rerouted nets left 31 violations, and so did a full reroute; at 97431dc 88 nets, 0 violations
+     -
+     - conv_part_route.rst
+   * - P25a, P25b, P25c
+     - conv_part
+     - the second hold round from P25's ECO database (scratch): new cells padded one site a side (a), two sites with only the touching cells' nets rerouted (b), two sites with the 2 um reach (c, five threads)
+     -
+     -
+     - b: +8.01
+     -
+     - a and c: DRT-1231 at the same pin, stopped; b: 148, 3, 0 violations
+     -
+     - conv_part_route.rst
+   * - F32, F32b
+     - conv_part
+     - sign-off of P25 inside make signoff (F32), then signoff run --record on the same build (F32b)
+     - +7.4 (SS)
+     -
+     - +8.0 (FF)
+     -
+     - 0 router violations, 0 DRC violations, LVS clean
+     -
+     - F32: 28 passed, record failed on bench_group_cycles (32 against 33 recorded) and wire length; F32b: SIGNOFF PASS, runs/signoff.csv written; drop 0.793% (5.55 mV)
