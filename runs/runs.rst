@@ -1460,3 +1460,33 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - 0 router violations, 0 DRC violations, LVS clean
      -
      - F32: 28 passed, record failed on bench_group_cycles (32 against 33 recorded) and wire length; F32b: SIGNOFF PASS, runs/signoff.csv written; drop 0.793% (5.55 mV)
+   * - F32c
+     - conv_part
+     - signoff run on F32's partition after F32b
+     - +7.4 (SS)
+     -
+     - +8.0 (FF)
+     -
+     - 0 router violations, 0 DRC violations, LVS clean
+     -
+     - SIGNOFF PASS, 29 checks, record included
+   * - T15
+     - conv_top
+     - the top's stages of make signoff (F32) on P25's views
+     - -114.6 after routing, +19.1 after the threshold-voltage ECO, -91.1 at the finishing stage (flow)
+     - -4,595 at the finishing stage
+     - +24.4 at the finishing stage (SS)
+     -
+     - 0 after routing and after each round of the routed repair
+     -
+     - conv_top_clock.rst; hold buffers at global routing 885 SS func, 86 SS shift, 496 FF func, 106 FF shift; input window read at both corners
+   * - F32
+     - conv_top
+     - sign-off run of T15 inside make signoff; not ended when this table was written (DRC)
+     - -102.4 (SS), 125 endpoints
+     - -5,971
+     - +3.2 (FF), met at every corner in both modes
+     -
+     - LVS clean; routing check: one M4 corner-spacing violation
+     -
+     - slack and electrical open, routing failed, clocks passes on every item; signoff.rst

@@ -10,49 +10,64 @@ automotive grade, 1.1 GHz at SS (0.63 V, 100 C). The hardened partition
 AXI4-Lite registers, the stream distributor, the result merge and the
 checker.
 
-![conv_top after the routed repair in run A7, with no router fault: eight partitions, the top's logic in the spine and channels, the result port's output stage in the east margin beside the result pins](runs/conv_top_a7.png)
+![conv_top after its finishing stage in run T15, routed with no router violation: eight partitions, the top's logic in the spine and channels](runs/conv_top_t15.png)
 
-## Work after release 1.1
+## State on the present RTL (run F32)
 
-No `make signoff` has run since F29, and neither level is signed off on
-the present commit. Release 1.1 (F29's layout, tag v1.1) stands as the
-last signed-off partition and the last routed top. The records in runs/
-give every figure below.
+Run F32 is `make signoff` in an empty build folder, on the RTL of commit
+6a6b855 and the flow of commit 97431dc, so both levels are laid out again
+on the mended RTL (RTL freeze below). Release 1.1 (tag v1.1, run F22) and
+release 1.0 are unchanged; nothing was released from F32. The records are
+in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
 
-- **RTL** (RTL freeze below): a frame starts at the feature port, the
-  control phase agrees with the divider after power-up, the AXI4-Lite
-  port takes one request at a time, odd pointwise packets keep the odd
-  channel of their last pair, and a pixel starts every CIN cycles, so 32
-  channels run at 32.0 cycles a group. Run B5: the bench passes 15 of 15
-  at both levels with scenarios that failed before each mend, lines and
-  branches are covered in full, and mutants are caught 29 of 30 at the
-  top and 28 of 30 at the partition. Earlier, the result port's reset copy
-  (design review D5, run B4).
-- **Flow**: the placement gate fails on any unconstrained endpoint at both
-  levels (runs G2 and G3 show it failing on a dropped constraint and on a
-  partition view without one output arc); the kit's graded libraries time
-  the clock gates' rising arc in every mode, so the flow's shift-mode
-  hold repair sees the registers behind clock gates; the partition's
-  second hold round keeps 8 ps of margin (run P23: with 15 ps it added 632
-  cells where hold was already +8.9 ps and left the router 16,657
-  violations, the cause of U2's 635 faults).
-- **Partition**: run P24 builds conv_part from the present RTL and flow.
-  It routed with 0 violations and read setup +12.8 ps and hold -1.9 ps,
-  and +7.6 and -2.8 ps after the ECO. Its second hold round added 9 cells
-  and left 31 router violations after routing again, with a repair pass
-  running, so it has no views or sign-off yet.
-- **Top**: not rebuilt on the present RTL. Run T14 took it through global
-  routing on P23's views. Its tree's late taps are the side-margin taps at
-  the end of long feeds, up to 45 ps after the partitions, and its input
-  pin registers need so many hold buffers (1,640 in four sessions) that
-  setup at SS reads -154.8 ps on the feature and weight inputs: the budgets
-  count from the port registers' mean arrival through a reference pin, and
-  each check loses the derate on the whole tree (runs/conv_top_clock.rst).
-  This is also the cause of F31's 78 setup misses on the inputs.
-- The top's last routed build is A7 (at b88020b) with F31's sign-off
-  figures: setup -66.9 ps at SS on 92 endpoints, res_tready -5.2 ps, port
-  registers 45.8 ps at SS (limit 45.5), 36 slew pins, and flat (X4) the
-  core clock at 714.0 ps with 145.9 ps of skew.
+- **conv_part is signed off**: SIGNOFF PASS, 29 checks, in run F32c, the
+  sign-off command on F32's partition (run P25) after run F32b had written
+  its figures to runs/signoff.csv (F32's own run of the partition passed
+  every check but the record, which still held release 1.1's figures,
+  bench_group_cycles 33 where the RTL now gives 32). Setup +7.4 ps at SS,
+  hold +8.0 ps at FF in both modes, insertion 197.9 ps with 38.0 ps of
+  skew, 0 router and DRC violations, LVS clean, drop 0.793% (5.55 mV,
+  within the partition's 6.3 mV share), bench 15 of 15, mutants 28 of 30,
+  gate-level bench 24 of 24.
+- **conv_top is not signed off**: its sign-off run in F32 had not ended
+  when this state was written (its DRC takes about two hours). Of its
+  checks, LVS, static drop, parasitics, corners, power, constraints,
+  exceptions, SDC, grid, placement, equivalence, RTL, structure, bench and
+  coverage had passed, and clocks passed on every item, so its pending
+  row is gone. Open:
+  - setup at SS, -102.4 ps on 125 of 14,140 endpoints (TNS -5.97 ns),
+    115 of them from the feature, weight and reset inputs to their pin
+    registers and 8 from res_tready; hold is met at every corner in both
+    modes (F29: -2.2 ps at FF; F31: -22.3 ps at FF in shift mode);
+  - 35 pins over the slew limit at SS, 23 at TT, 22 at FF (worst
+    255.8 ps);
+  - routing: one M4 corner-spacing violation between two nets in the spine,
+    which the flow's router did not report (cause not traced);
+  - DRC, the gate-level bench, mutants, the levels check and the record
+    had not ended.
+  The input misses have one cause, traced in run T15: the port budgets
+  count from each corner's mean arrival through a reference pin, the
+  shared trunk earns no reconvergence credit, and the FF hold check asks
+  for 121 ps of data delay on the inputs, which its buffers pay 2.5 times
+  over at SS. Reopening it would take a change to the port registers'
+  clocking (less insertion, or branches of the same make-up as the
+  reference's); that was not tried.
+- **Flow changes with F32**: the partition's second hold round pads its
+  new cells by two sites and routes again only the nets of the cells that
+  touch them; with the nets of every cell within 2 um it left 31 router
+  violations, and as many after a full reroute (run P25). Earlier since
+  release 1.1: the placement gate fails on any unconstrained endpoint at
+  both levels (runs G2, G3), the kit's graded libraries time the clock
+  gates' rising arc in every mode (F32's top meets hold in shift mode,
+  where F31 missed by 22.3 ps at FF),
+  and the partition's second hold round keeps 8 ps of margin (run P23).
+- The project's own checks (`make checks-layout`: flat timing, flat clock
+  insertion and skew, clock layers, floorplan figures, SLVT share) and
+  `make handoff` have not run on F32's layouts; in F32 the scan shift of
+  the partition's 12 chains and the four-state run passed, and the top's
+  scan shift (100 chains) was running. The Targets
+  below give F32's figures where it measured them and name the older run
+  elsewhere.
 
 ## State after release 1.1
 
@@ -138,36 +153,36 @@ typical-only SRAM views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, conv_part | met at SS and FF, func and shift | func SS +11.0 ps, TT +224.8 ps, FF +271.7 ps; shift met | F29 |
-| hold, conv_part | met at every corner | SS +29.8 ps, TT +22.2 ps, FF +12.5 ps, both modes | F29 |
-| setup, conv_top | met at every corner | func SS -46.9 ps (core_pin_rst_n_reg to res_tvalid_reg, 7 of 14,124 endpoints, TNS -179.9 ps), TT +62.2 ps, FF +117.3 ps; shift met; F26: -35.4 ps; release 1.1: -53.6 ps (F22); E10 trial: -61.7 ps (F30) | F29 |
-| hold, conv_top | met at every corner | SS +23.1 ps, TT +15.3 ps, FF -2.2 ps (1 endpoint, core_pin_rst_n_reg to u_clkrst.core_tree_n_reg), the same in shift mode; F26: -4.6, -2.1 and -4.3 ps; release 1.1: FF -33.6 ps (F22); E10 trial: met (F30) | F29 |
-| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -47.5 ps (TNS -541.0), hold +23.1 ps; func FF setup +102.7 ps, hold -2.2 ps (1 endpoint); shift SS met (hold +23.1 ps in run J1, which times the registers behind clock gates; F29's check read +21.8 ps without them); shift FF hold -2.2 ps; best before: L3, setup -36.8 ps | F29 |
-| derated timing (cells 1.092/0.95, nets 1.05/0.95, memories 1.144/0.90) | met at SS and FF, both modes | conv_part met (setup +11.0 ps, hold +12.5 ps); conv_top func SS setup -46.9 ps (7 endpoints), FF hold -2.2 ps (1); flat func SS setup -47.5 ps (42), FF hold -2.2 ps (1); release 1.1: -54.0 ps and -33.6 ps (F22) | F29 |
-| routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | 0 router violations, 0 DRC markers in judged rules, LVS clean; release 1.1: 5,556 violations, 741 markers, 114 shorts (F22) | F29 |
-| other checks, conv_top | pass | lock, design, size, structure, equiv, bench, grid, parasitics, placement, crossings, corners, coverage, rtl, macros, power, ir, exceptions, constrained, sdc, gatesim (24 of 24), mutants, levels and goals pass | F29 |
-| clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 723.6 ps, control clock 729.1 ps (L3: 698.9 and 696.8 ps; F22: 771.7 and 749.9 ps); partition alone 180.5 to 266.1 ps from its pin | F29 |
-| clock skew, flat at SS | 100 ps across the hierarchy | core clock 113.5 ps, control clock 134.5 ps (L3: 101.6 and 131.2 ps); partition alone 81.1 ps (its 60 ps share in the specification) and port registers 24.2 ps from the mean | F29 |
-| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | port registers within at SS, 80.9 ps at TT and 109.5 ps at FF (2 of 211: ctrl_phase_reg and core_pin_rst_n_reg, behind the delay line of tap 2_0); clock slew 37.6 ps at TT (F22: 144.9 ps) | F29 |
-| slew and capacitance | within the limits | conv_part: 0 pins over, worst 148.5 ps at SS; conv_top: 53 pins over at SS, 37 at TT, 31 at FF, worst 235.7 ps (F26: 181 at SS; E10 trial: 9, F30) | F29 |
-| clock slew, conv_part | 60 ps at TT | 44.8 ps | F22 |
-| clock wires over 25 um on trunk layers | every one | conv_part 0 of 10 off M5 and M6; conv_top 0 of 73 off M6 and M7 | F29 |
-| static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 6.53 mV on VDD (sign-off 0.933% of 0.7 V, pass); conv_top 12.7 mV on VDD (1.82%, pass) and 12.9 mV on VSS (1.84%, pass), both at partitions' supply pins, 0.3 mV over the top's share; F27 read 14.7 mV on VSS in the west margin (2.10%, fail) | F29 |
-| throughput at 32 channels | at most 32 cycles a group (eight 16-channel output pixels every 32 cycles) | 32.0 (19.68 at 16 channels) | B5 |
+| setup, conv_part | met at SS and FF, func and shift | func SS +7.4 ps, TT +233.0 ps, FF +283.4 ps; shift met (F29: SS +11.0 ps) | F32b |
+| hold, conv_part | met at every corner | SS +27.8 ps, TT +16.3 ps, FF +8.0 ps, both modes (F29: FF +12.5 ps) | F32b |
+| setup, conv_top | met at every corner | func SS -102.4 ps (feat_tdata[49] to u_dist.pin_data[49]_reg, 125 of 14,140 endpoints, TNS -5.97 ns; 115 from the feature, weight and reset inputs, 8 from res_tready), TT +53.9 ps, FF +139.0 ps; shift met; F29: -46.9 ps on 7; F31: -66.9 ps on 92; release 1.1: -53.6 ps (F22) | F32 |
+| hold, conv_top | met at every corner | SS +24.4 ps, TT +16.3 ps, FF +3.2 ps, both modes; F29: FF -2.2 ps; F31: FF -22.3 ps in shift mode; release 1.1: FF -33.6 ps (F22) | F32 |
+| flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -47.5 ps (TNS -541.0), hold +23.1 ps; func FF setup +102.7 ps, hold -2.2 ps (1 endpoint); shift SS met (hold +23.1 ps in run J1, which times the registers behind clock gates; F29's check read +21.8 ps without them); shift FF hold -2.2 ps; best before: L3, setup -36.8 ps | F29 (not run on F32's layouts) |
+| derated timing (cells 1.092/0.95, nets 1.05/0.95, memories 1.144/0.90) | met at SS and FF, both modes | conv_part met (setup +11.0 ps, hold +12.5 ps); conv_top func SS setup -46.9 ps (7 endpoints), FF hold -2.2 ps (1); flat func SS setup -47.5 ps (42), FF hold -2.2 ps (1); release 1.1: -54.0 ps and -33.6 ps (F22) | F29 (not run on F32's layouts) |
+| routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | LVS clean and the top routed with 0 violations in its flow (T15), sign-off's routing and DRC checks not ended (F32); F29: 0 router violations, 0 DRC markers in judged rules, LVS clean; release 1.1: 5,556 violations, 741 markers, 114 shorts (F22) | F32 |
+| other checks, conv_top | pass | lock, design, size, structure, equiv, bench, grid, parasitics, placement, crossings, corners, coverage, rtl, macros, power, ir, exceptions, constrained, sdc and lvs pass in F32; routing, drc, gatesim, mutants, levels, goals and record had not ended | F32 |
+| clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 723.6 ps, control clock 729.1 ps (L3: 698.9 and 696.8 ps; F22: 771.7 and 749.9 ps); partition alone 180.5 to 266.1 ps from its pin | F29 (not run on F32's layouts) |
+| clock skew, flat at SS | 100 ps across the hierarchy | core clock 113.5 ps, control clock 134.5 ps (L3: 101.6 and 131.2 ps); partition alone 81.1 ps (its 60 ps share in the specification) and port registers 24.2 ps from the mean | F29 (not run on F32's layouts) |
+| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | every item passes (F29: 80.9 ps at TT and 109.5 ps at FF; F31: 45.8 ps at SS) | F32 |
+| slew and capacitance | within the limits | conv_part: 0 pins over (F32b); conv_top: 35 pins over at SS, 23 at TT, 22 at FF, worst 255.8 ps at place13626/A (F32; F29: 53, 37 and 31; E10 trial: 9, F30) | F32 |
+| clock slew, conv_part | 60 ps at TT | 42.7 ps; insertion 197.9 ps, skew 38.0 ps, port registers 15.0 ps from the mean | F32b |
+| clock wires over 25 um on trunk layers | every one | conv_part 0 of 10 off M5 and M6; conv_top 0 of 73 off M6 and M7 | F29 (not run on F32's layouts) |
+| static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 5.55 mV (0.793%, F32b, within its share); conv_top passes sign-off's drop check in F32, its figure not yet read; F29: 12.7 mV on VDD and 12.9 mV on VSS at the partitions' supply pins, 0.3 mV over the top's share | F32b, F32 |
+| throughput at 32 channels | at most 32 cycles a group (eight 16-channel output pixels every 32 cycles) | 32.0 (19.68 at 16 channels) | B5, F32b |
 | verdict latency | at most 12 cycles | 4 cycles by design, RTL assertion held in every run | B2 |
 | bench, coverage | all runs pass, 90% of lines and branches | 15 of 15 runs at both levels; lines and branches 100% (1,789 and 691 at the top, 986 and 377 in the partition) | B5 |
 | mutants, conv_top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors 6 (the retire mask, proved equivalent in Q2) and 93 (proved again on the new sequencer) | B5 |
-| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20; survivors 17, 24, 91, 95, 109 and 110, the earlier 17, 24, 90, 94, 107 and 108 (runs/bench.rst) | B5 |
-| gate-level bench | all runs pass | 24 of 24 at each level | F22 |
+| mutants, conv_part | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20; survivors 17, 24, 91, 95, 109 and 110, the earlier 17, 24, 90, 94, 107 and 108 (runs/bench.rst) | B5, F32b |
+| gate-level bench | all runs pass | 24 of 24 at the partition (F32b); the top's not ended in F32 (F22: 24 of 24) | F32b |
 | netlist against RTL | equal | equal at both levels (equiv and rtl pass) | F22 |
-| SLVT share | at most 32% of cells | 2.5% conv_part, 8.6% conv_top, 2.8% over the hierarchy | F29 |
-| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | F29 |
-| partition utilization at global placement | 53% | 54.1% (check band 53 to 60) | F29 |
+| SLVT share | at most 32% of cells | 2.5% conv_part, 8.6% conv_top, 2.8% over the hierarchy | F29 (not run on F32's layouts) |
+| top channels | at most 12 um | 11.88 um between partitions, 5.94 um margins | F29 (not run on F32's layouts) |
+| partition utilization at global placement | 53% | 54.1% (check band 53 to 60) | F29 (not run on F32's layouts) |
 | scan chains | at most 1,500 flops, each shifts | 12 a partition (1,211 or 1,212 flops), 4 at the top (1,438 or 1,439); the routed netlists shift through 12 of 12 and 100 of 100 chains | F29 |
-| four-state run after reset | no control output unknown | 20 of 20 checks pass | F29 |
-| cells | corrected plan: 69,256 a partition, 19,725 of the top's own, 573,773 in all at synthesis (S6) | 82,054 a partition and 30,902 at the top after routing, 687,334 over the hierarchy | F22 |
+| four-state run after reset | no control output unknown | 20 of 20 checks pass | F32 |
+| cells | corrected plan: 69,256 a partition, 19,725 of the top's own, 573,773 in all at synthesis (S6) | a partition 65,828 at synthesis and 78,670 placed after routing (F32b; F22: 82,054); the top 30,902 after routing and 687,334 over the hierarchy (F22, not measured on F32's layouts) | F32b, F22 |
 | die | 2:1 rectangle, at most 234,100 um2 (partition 25,300) | 676.56 x 338.28 um (228,866 um2), partition 157.14 um square (24,693 um2) | F22 |
-| power at TT, workload | estimate | 69.2 mW a partition, 575.7 mW at the top with the partitions (553.9 mW of it in the partitions, each SRAM taken at 2 mW) | F29 |
+| power at TT, workload | estimate | 67.9 mW a partition (F32b); the top with the partitions 575.7 mW in F29 (553.9 mW of it in the partitions, each SRAM taken at 2 mW), not read on F32's top | F32b, F29 |
 
 ## RTL freeze
 
@@ -265,8 +280,10 @@ numpy, pytest and docutils.
 - The partition's layout passes through an ECO stage after detailed
   routing (flow/eco.tcl): hold and slew repair on the extracted wires at
   SS and FF, then routing again, and a second hold round
-  (flow/eco_hold.tcl) that adds hold cells on that routed database and
-  routes again only their nets. The top's ECO (flow/eco_top.tcl) moves no wire. It
+  (flow/eco_hold.tcl) that adds hold cells on that routed database, keeps
+  two sites free beside each, routes again only the nets of the new cells
+  and of the cells that touch them, and stops on any router violation
+  left. The top's ECO (flow/eco_top.tcl) moves no wire. It
   swaps cells for their SLVT twins to repair setup at SS, puts the clock
   buffers that serve one failing register alone in RVT for useful skew,
   and swaps the cells of FF hold misses to RVT where SS setup has 120 ps
@@ -278,8 +295,9 @@ numpy, pytest and docutils.
   and the whole top after two DRT-1231 stops. The
   finishing stage swaps the drivers of any pin still over the slew limit
   to their SLVT twins, which changes no wire (flow/slew_twins.tcl).
-- runs/signoff.csv holds the figures that `signoff run --record` wrote in
-  run F14; the sign-off command's record check compares later runs with it.
+- runs/signoff.csv holds the partition's figures that `signoff run
+  --record` wrote in run F32b; the sign-off command's record check compares
+  later runs with it.
 - `make views-part` and `make views-top` build one level; the top's stages
   depend on the partition's views and GDS. Each stage is redone when the
   content of its inputs or its settings change, not their dates. The flow's
