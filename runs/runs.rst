@@ -1490,3 +1490,13 @@ Overflow and DRC counts come from the router and from sign-off's DRC.
      - LVS clean; routing check: one M4 corner-spacing violation
      -
      - slack and electrical open, routing failed, clocks passes on every item; signoff.rst
+   * - CI25
+     - both
+     - .ci/run on a clean clone of d0cbf2a, empty HOME, seven pinned cores beside the top's sign-off run
+     -
+     -
+     -
+     -
+     -
+     - every part passed in 22.1 minutes
+     -
