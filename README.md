@@ -269,8 +269,9 @@ numpy, pytest and docutils.
   skew (`make checks-layout`) follow both sign-off runs. Each part's exit
   status is kept in build/signoff/status, and the target fails at the end
   if any part missed. From an empty build folder it routes both levels
-  in full, which takes hours at each (R24's routing of the top alone took
-  12,514 s). Each stage is skipped while its inputs are unchanged.
+  in full: in run F32 the partition's stages took 72 minutes and the
+  top's 106 minutes, and the top's sign-off run, most of it DRC, about two
+  hours more. Each stage is skipped while its inputs are unchanged.
 - `make handoff` collects GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, both sign-off reports, the clock-layer report of
   each level and the aging-derated timing of each level and flat at SS and
