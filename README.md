@@ -33,8 +33,8 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
   when this state was written (its DRC takes about two hours). Of its
   checks, LVS, the gate-level bench (24 of 24), static drop, parasitics,
   corners, power, constraints, exceptions, SDC, grid, placement,
-  equivalence, RTL, structure, bench and coverage had passed, and clocks passed on every item, so its pending
-  row is gone. Open:
+  equivalence, RTL, structure, bench and coverage had passed, and clocks
+  passed on every item, so its pending row is gone. Open:
   - setup at SS, -102.4 ps on 125 of 14,140 endpoints (TNS -5.97 ns),
     115 of them from the feature, weight and reset inputs to their pin
     registers and 8 from res_tready; hold is met at every corner in both
@@ -44,11 +44,11 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
   - routing: one M4 corner-spacing violation between two nets in the spine,
     which the flow's router did not report (cause not traced);
   - DRC, mutants, the levels check and the record had not ended.
-  The input misses have one cause, traced in run T15: the port budgets
-  count from each corner's mean arrival through a reference pin, the
-  shared trunk earns no reconvergence credit, and the FF hold check asks
-  for 121 ps of data delay on the inputs, which its buffers pay 2.5 times
-  over at SS. Reopening it would take a change to the port registers'
+  Run T15 traces the input misses: the port budgets count from each
+  corner's mean arrival through a reference pin, the shared trunk earns
+  no reconvergence credit, and the FF hold check asks for 121 ps of data
+  delay on the inputs, which its buffers pay 2.5 times over at SS, so the
+  window between the two checks closes. Reopening it would take a change to the port registers'
   clocking (less insertion, or branches of the same make-up as the
   reference's); that was not tried.
 - **Flow changes with F32**: the partition's second hold round pads its
@@ -58,14 +58,13 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
   release 1.1: the placement gate fails on any unconstrained endpoint at
   both levels (runs G2, G3), the kit's graded libraries time the clock
   gates' rising arc in every mode (F32's top meets hold in shift mode,
-  where F31 missed by 22.3 ps at FF),
-  and the partition's second hold round keeps 8 ps of margin (run P23).
+  where F31 missed by 22.3 ps at FF), and the partition's second hold
+  round keeps 8 ps of margin (run P23).
 - The project's own checks (`make checks-layout`: flat timing, flat clock
   insertion and skew, clock layers, floorplan figures, SLVT share) and
   `make handoff` have not run on F32's layouts; in F32 the scan shift of
   the partition's 12 chains and the four-state run passed, and the top's
-  scan shift (100 chains) was running. The Targets
-  below give F32's figures where it measured them and name the older run
+  scan shift (100 chains) was running. The Targets below give F32's figures where it measured them and name the older run
   elsewhere.
 
 ## State after release 1.1
