@@ -64,8 +64,8 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
   insertion and skew, clock layers, floorplan figures, SLVT share) and
   `make handoff` have not run on F32's layouts; in F32 the scan shift of
   the partition's 12 chains and the four-state run passed, and the top's
-  scan shift (100 chains) was running. The Targets below give F32's figures where it measured them and name the older run
-  elsewhere.
+  scan shift (100 chains) was running. The Targets below give F32's
+  figures where it measured them and name the older run elsewhere.
 
 ## State after release 1.1
 
