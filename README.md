@@ -33,8 +33,8 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
   when this state was written (its DRC takes about two hours). Of its
   checks, LVS, the gate-level bench (24 of 24), static drop, parasitics,
   corners, power, constraints, exceptions, SDC, grid, placement,
-  equivalence, RTL, structure, bench and coverage had passed, and clocks
-  passed on every item, so its pending row is gone. Open:
+  equivalence, RTL, structure, bench, coverage and mutants (survivors 6
+  and 93, as in run B5) had passed, and clocks passed on every item, so its pending row is gone. Open:
   - setup at SS, -102.4 ps on 125 of 14,140 endpoints (TNS -5.97 ns),
     115 of them from the feature, weight and reset inputs to their pin
     registers and 8 from res_tready; hold is met at every corner in both
@@ -43,7 +43,7 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
     255.8 ps);
   - routing: one M4 corner-spacing violation between two nets in the spine,
     which the flow's router did not report (cause not traced);
-  - DRC, mutants, the levels check and the record had not ended.
+  - DRC, the levels check and the record had not ended.
   Run T15 traces the input misses: the port budgets count from each
   corner's mean arrival through a reference pin, the shared trunk earns
   no reconvergence credit, and the FF hold check asks for 121 ps of data
@@ -158,7 +158,7 @@ typical-only SRAM views, so it is an estimate.
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -47.5 ps (TNS -541.0), hold +23.1 ps; func FF setup +102.7 ps, hold -2.2 ps (1 endpoint); shift SS met (hold +23.1 ps in run J1, which times the registers behind clock gates; F29's check read +21.8 ps without them); shift FF hold -2.2 ps; best before: L3, setup -36.8 ps | F29 (not run on F32's layouts) |
 | derated timing (cells 1.092/0.95, nets 1.05/0.95, memories 1.144/0.90) | met at SS and FF, both modes | conv_part met (setup +11.0 ps, hold +12.5 ps); conv_top func SS setup -46.9 ps (7 endpoints), FF hold -2.2 ps (1); flat func SS setup -47.5 ps (42), FF hold -2.2 ps (1); release 1.1: -54.0 ps and -33.6 ps (F22) | F29 (not run on F32's layouts) |
 | routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | LVS clean and the top routed with 0 violations in its flow (T15), sign-off's routing and DRC checks not ended (F32); F29: 0 router violations, 0 DRC markers in judged rules, LVS clean; release 1.1: 5,556 violations, 741 markers, 114 shorts (F22) | F32 |
-| other checks, conv_top | pass | lock, design, size, structure, equiv, bench, grid, parasitics, placement, crossings, corners, coverage, rtl, macros, power, ir, exceptions, constrained, sdc, lvs and gatesim pass in F32; drc, mutants, levels, goals and record had not ended | F32 |
+| other checks, conv_top | pass | lock, design, size, structure, equiv, bench, grid, parasitics, placement, crossings, corners, coverage, rtl, macros, power, ir, exceptions, constrained, sdc, lvs, gatesim and mutants pass in F32; drc, levels, goals and record had not ended | F32 |
 | clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 723.6 ps, control clock 729.1 ps (L3: 698.9 and 696.8 ps; F22: 771.7 and 749.9 ps); partition alone 180.5 to 266.1 ps from its pin | F29 (not run on F32's layouts) |
 | clock skew, flat at SS | 100 ps across the hierarchy | core clock 113.5 ps, control clock 134.5 ps (L3: 101.6 and 131.2 ps); partition alone 81.1 ps (its 60 ps share in the specification) and port registers 24.2 ps from the mean | F29 (not run on F32's layouts) |
 | clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | every item passes (F29: 80.9 ps at TT and 109.5 ps at FF; F31: 45.8 ps at SS) | F32 |
