@@ -34,7 +34,8 @@ in runs/signoff.rst, runs/conv_part_route.rst and runs/conv_top_clock.rst.
   checks, LVS, the gate-level bench (24 of 24), static drop, parasitics,
   corners, power, constraints, exceptions, SDC, grid, placement,
   equivalence, RTL, structure, bench, coverage and mutants (survivors 6
-  and 93, as in run B5) had passed, and clocks passed on every item, so its pending row is gone. Open:
+  and 93, as in run B5) had passed, and clocks passed on every item, so
+  its pending row is gone. Open:
   - setup at SS, -102.4 ps on 125 of 14,140 endpoints (TNS -5.97 ns),
     115 of them from the feature, weight and reset inputs to their pin
     registers and 8 from res_tready; hold is met at every corner in both
