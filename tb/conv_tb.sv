@@ -666,6 +666,66 @@ module conv_tb;
     end
   end
 
+  // bits of each register that the interface defines, by read address
+  function automatic logic [31:0] defined_bits(input logic [7:0] addr);
+    case ({addr[7:2], 2'b00})
+      REG_CTRL: return 32'h0000_0003;
+      REG_LAYER: return 32'h1f0f_0313;
+      REG_HEIGHT: return 32'h0000_03ff;
+      REG_STATUS: return 32'h0000_0f07;
+      REG_ERR_LOG0: return 32'hffff_ffff;
+      REG_ERR_LOG1: return 32'h8000_0013;
+      REG_POP: return 32'h0000_0000;
+      REG_RECOMPUTE: return 32'h8007_03ff;
+      REG_COUNT: return 32'hffff_ffff;
+      REG_FAULT: return 32'h007f_ffff;
+      REG_ID: return 32'hffff_ffff;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic string register_name(input logic [7:0] addr);
+    case ({addr[7:2], 2'b00})
+      REG_CTRL: return "CTRL";
+      REG_LAYER: return "LAYER";
+      REG_HEIGHT: return "HEIGHT";
+      REG_STATUS: return "STATUS";
+      REG_ERR_LOG0: return "ERR_LOG0";
+      REG_ERR_LOG1: return "ERR_LOG1";
+      REG_POP: return "POP";
+      REG_RECOMPUTE: return "RECOMPUTE";
+      REG_COUNT: return "COUNT";
+      REG_FAULT: return "FAULT";
+      REG_ID: return "ID";
+      default: return "unmapped offset";
+    endcase
+  endfunction
+
+  // Every read response is checked here against the address it answers,
+  // so reads made outside register_op are covered too. Addresses are
+  // dropped in a control reset because its open reads are lost.
+  logic [7:0] read_addresses [$];
+
+  always @(posedge clk) begin
+    logic [7:0] addr;
+    logic [31:0] stray;
+    if (ctrl_phase === 1'b1) begin
+      if (!axil_aresetn) begin
+        read_addresses.delete();
+      end else begin
+        if (axil_rvalid && axil_rready && read_addresses.size() > 0) begin
+          addr = read_addresses.pop_front();
+          stray = axil_rdata & ~defined_bits(addr);
+          if (stray != 0)
+            fail($sformatf("%s (%h) reads %h, bits %h set outside its fields", register_name(addr), addr,
+                           axil_rdata, stray));
+        end
+        if (axil_arvalid && axil_arready)
+          read_addresses.push_back(axil_araddr);
+      end
+    end
+  end
+
   // progress and watchdog
   longint last_activity = 0;
 
