@@ -24,8 +24,8 @@ TOP_RTL := rtl/conv_pkg.sv $(sort $(wildcard rtl/mem_*.sv rtl/part_*.sv rtl/cell
 # straps below M5 and only two pairs on M5 and M6, so the top is derated less (a trial on the same database: 7,500
 # overflow against over 24,000). Its router stops after 12 rounds, since its overflow leaves faults that more rounds
 # do not clear. TRUNK_STEP is the length of top clock trunk that each inverter drives at most, FEED_STEP the same for
-# the buffers of the feeds from the H-tree to the taps, PIN_KEEPOUT the depth of the
-# cell-free strip in front of each partition's pin edge, TAP_PINS the most clock pins on one tap of the top's tree.
+# the buffers of the feeds from the H-tree to the taps (at 90 um a feed read 75.9 ps of slew at SS after routing
+# against the 70 ps clock-path limit, run T19), PIN_KEEPOUT the depth of the cell-free strip in front of each partition's pin edge, TAP_PINS the most clock pins on one tap of the top's tree.
 PART_ENV := LEVEL=conv_part OUT=$(PART) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=$(PERIOD_PS) \
   PART_SIDE=$(PART_SIDE) PLACE_DENSITY=0.60 PLACE_PADDING=0 MAX_FANOUT=$(MAX_FANOUT) \
   SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 GROUTE_ADJUST=M2:0.5,M3-M6:0.25 GROUTE_ITERATIONS=5 DROUTE_ITERATIONS=20 \
@@ -33,7 +33,7 @@ PART_ENV := LEVEL=conv_part OUT=$(PART) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=
 TOP_ENV := LEVEL=conv_top OUT=$(TOP) KIT=$(KIT) THREADS=$(THREADS) PERIOD_PS=$(PERIOD_PS) \
   PART_SIDE=$(PART_SIDE) PLACE_DENSITY=0.50 PLACE_PADDING=0 MAX_FANOUT=$(MAX_FANOUT) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PART_VIEWS=$(VIEWS) GROUTE_ADJUST=M2:0.3,M3-M7:0.1 GROUTE_ITERATIONS=5 \
-  DROUTE_ITERATIONS=12 REPAIR_CORNERS=SS TRUNK_STEP=80 FEED_STEP=150 PIN_KEEPOUT=1.08 TAP_PINS=120 TAP_SPAN=40
+  DROUTE_ITERATIONS=12 REPAIR_CORNERS=SS TRUNK_STEP=60 FEED_STEP=60 PIN_KEEPOUT=1.08 TAP_PINS=120 TAP_SPAN=40
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -353,6 +353,10 @@ checks-layout:
 	  env $(FLAT_ENV) CORNER=$$corner MODE=$$mode sta -no_init -threads $(THREADS) -exit checks/flat_timing.tcl || status=1; \
 	done; done; \
 	env $(FLAT_ENV) CORNER=SS MODE=func sta -no_init -threads $(THREADS) -exit checks/clock_insertion.tcl || status=1; \
+	for level in conv_part conv_top; do for mode in func shift; do for corner in SS TT FF; do \
+	  env KIT=$(KIT) PART_VIEWS=$(VIEWS) LEVEL=$$level CORNER=$$corner MODE=$$mode \
+	    sta -no_init -threads $(THREADS) -exit checks/clock_slew.tcl || status=1; \
+	done; done; done; \
 	exit $$status
 
 sims:

@@ -117,22 +117,23 @@ set spine_y [expr {$centre_y - 1.0}]
 
 # Trunk: a buffer beside the clock pin, so that the pin's driver sees one input, then SLVT inverters up the west
 # margin on M7 and east along the spine on M6 to the die centre, each driving TRUNK_STEP um of trunk or a little
-# less, so that they come in pairs. An inverter's own delay is about a third of a BUFx24's for the same drive, and
-# every 80 um of M6 an INVx13 makes 0.34 ps/um with 50 ps of slew at SS, against 0.40 ps/um and 69 ps for a BUFx24
-# every 150 um (run W1, OpenSTA on the wire as sign-off extracts it).
+# less, so that they come in pairs, the last at the trunk's end so that the root inverters and the divider's gate hang
+# on a short net. An inverter's own delay is about a third of a BUFx24's for the same drive, and
+# every 80 um of M6 an INVx13 makes 0.34 ps/um, against 0.40 ps/um for a BUFx24 every 150 um (run W1). At 80 um the
+# trunk read up to 66.2 ps of slew at SS after routing (run T19), so the step is 60 um.
 set step $::env(TRUNK_STEP)
 set pin_buffer [clock_buffer clkbuf_trunk_pin BUFx16f_ASAP7_75t_SL 2.0 [expr {$pin_y + 1.0}] $clock_net]
 set trunk_end [repeat_along clkbuf_trunk INVx13_ASAP7_75t_SL [[$pin_buffer findITerm Y] getNet] \
-  [list [list 2.0 [expr {$pin_y + 1.0}]] [list 2.0 $spine_y] [list [expr {$centre_x - 3.0}] $spine_y]] $step]
+  [list [list 2.0 [expr {$pin_y + 1.0}]] [list 2.0 $spine_y] [list [expr {$centre_x - 3.0}] $spine_y]] $step 1]
 
-# H-tree: the root at the centre, then a node halfway to each half of the array, one for each half and one for
-# each column, which drives the clock pins of its south and north partition from the same x. Every segment is a
-# quarter of the column pitch or less, under the length at which the tree builder's repair buffers a clock wire,
-# and every branch from the root is the same length. The four levels are inverters, so the columns drive the true
-# clock.
-set root [clock_buffer clkbuf_spine_root CKINVDCx16_ASAP7_75t_SL [expr {$centre_x - 1.5}] $spine_y $trunk_end]
-set root_net [[$root findITerm Y] getNet]
-set sources [list [list $root_net $centre_x $spine_y]]
+# H-tree: a pair of root inverters at the centre, one for each half of the array, a repeated leg to a pair of half
+# inverters, one for each column of the half, and a branch inverter halfway to each column node, which drives the
+# clock pins of its south and north partition from the same x. Every branch from the root is the same length, and
+# the inverters come to an even number, so the columns drive the true clock. Each inverter drives one leg of at most
+# half a trunk step into one or two loads, because the clock nets read half as much slew again after routing as on
+# the placement estimate, or more (run T19), against the 70 ps clock-path limit.
+set spine_step [expr {$step / 2.0}]
+set sources {}
 set columns {}
 for {set k 0} {$k < 4} {incr k} {
   set box [[[$block findInst u_part$k] findITerm clk] getBBox]
@@ -140,12 +141,17 @@ for {set k 0} {$k < 4} {incr k} {
 }
 for {set half 0} {$half < 2} {incr half} {
   set x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2}]
-  set middle [clock_buffer "clkbuf_spine_middle_$half" INVx13_ASAP7_75t_SL [expr {($x + $centre_x) / 2}] $spine_y $root_net]
-  set quarter [clock_buffer "clkbuf_spine_half_$half" CKINVDCx16_ASAP7_75t_SL $x $spine_y [[$middle findITerm Y] getNet]]
-  lappend sources [list [[$quarter findITerm Y] getNet] $x $spine_y]
+  set root_x [expr {$half ? $centre_x + 0.5 : $centre_x - 2.0}]
+  set root [clock_buffer "clkbuf_spine_root_$half" INVx13_ASAP7_75t_SL $root_x $spine_y $trunk_end]
+  set half_feed [repeat_along "clkbuf_spine_leg_$half" INVx13_ASAP7_75t_SL [[$root findITerm Y] getNet] \
+    [list [list $root_x $spine_y] [list $x $spine_y]] $spine_step]
   for {set k [expr {2 * $half}]} {$k < 2 * $half + 2} {incr k} {
-    set column [clock_buffer "clkbuf_spine_column_$k" CKINVDCx16_ASAP7_75t_SL [lindex $columns $k] $spine_y \
-      [[$quarter findITerm Y] getNet]]
+    set column_x [lindex $columns $k]
+    set half_x [expr {$x + ($column_x < $x ? -1.0 : 0.5)}]
+    set branch_root [clock_buffer "clkbuf_spine_half_$k" INVx13_ASAP7_75t_SL $half_x $spine_y $half_feed]
+    set branch [clock_buffer "clkbuf_spine_branch_$k" INVx13_ASAP7_75t_SL [expr {($half_x + $column_x) / 2}] $spine_y \
+      [[$branch_root findITerm Y] getNet]]
+    set column [clock_buffer "clkbuf_spine_column_$k" CKINVDCx16_ASAP7_75t_SL $column_x $spine_y [[$branch findITerm Y] getNet]]
     # The column's taps hang on a buffer of their own beside the node, so that the node drives its two partition
     # pins alone. With the feeds on the node, columns 0 and 1 carried 48 to 53 fF against 32 fF for column 2, and
     # their partitions came 50 ps later after routing (run A7).
@@ -161,7 +167,8 @@ for {set half 0} {$half < 2} {incr half} {
 # The divider's gate beside the root, on the true clock of the root's input. The control clock's return trunk runs
 # west along the spine to the vertical channel nearest the control registers, down it, and west along the south
 # margin to the register port's registers at the southwest corner, and each of its nodes feeds taps of the control
-# registers nearest to it, as a column node does. A single tree from the registers' centre reached the southwest
+# registers nearest to it, as a column node does. Its inverters stand half a trunk step apart, as on the spine,
+# since its first leg hangs on the gate and every second node carries the starts of its tap feeds. A single tree from the registers' centre reached the southwest
 # corner 100 ps after the registers in the channel (run A4).
 [$divider findITerm CLK] connect $trunk_end
 $divider setLocation [ord::microns_to_dbu [expr {$centre_x + 1.5}]] [ord::microns_to_dbu [expr {$spine_y + 2.0}]]
@@ -214,7 +221,7 @@ if {$corner_count} {
   set corner_y [expr {$corner_y / $corner_count}]
   lappend return_path [list $channel_x $corner_y] [list [expr {$corner_x / $corner_count}] $corner_y]
 }
-repeat_along clkbuf_return INVx13_ASAP7_75t_SL $control_net $return_path $step 1
+repeat_along clkbuf_return INVx13_ASAP7_75t_SL $control_net $return_path $spine_step 1
 set tree_nets {}
 
 # Clock gates of the top's own registers stand at the leaves, as in the partition; the divider's gate stays as it is.

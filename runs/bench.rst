@@ -789,3 +789,47 @@ there. The partition's run after it (mut): bench 15 of 15, lines 986 of
 986, branches 377 of 377, mutants 28 of 30 and 16 of 20 control (94 set
 aside), survivors 17, 24, 91, 95, 109 and 110, with 96 caught by
 pointwise_stall.
+
+Runs B6, B6a and B6b: bits outside the register fields
+------------------------------------------------------
+
+The bench compared each register read under the mask of its fields, so a
+read with a bit set outside them passed. A fault that sets bit 10 of
+RECOMPUTE (rtl/conv_regs.sv, the six zero bits between PART and ROW made
+6'd1) passed every case. A monitor on the read channel now takes each
+accepted read address in order, pairs it with the response and fails on
+any bit outside the fields of the Interface's register table; an unmapped
+offset must read 0, and address bits [1:0] select nothing. Reads made
+outside the register tasks (power-up, reset scenarios) are covered the
+same way. Addresses are dropped in a control reset, whose open reads are
+lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - conv_top bench
+     - conv_part bench
+   * - B6
+     - as is
+     - 15 of 15
+     - 15 of 15
+   * - B6a
+     - RECOMPUTE bit 10 set
+     - 10 of 15 (5 of 12 runs fail)
+     - 10 of 15 (5 of 12 runs fail)
+   * - B6b
+     - ERR_LOG1 bit 2 set
+     - 10 of 15 (5 of 12 runs fail)
+     - not run
+
+Every failure line of B6a and B6b comes from the new check, for example::
+
+   BENCH FAIL RECOMPUTE (1c) reads 80020400, bits 00000400 set outside its fields (cycle 5819)
+
+The failing runs are column, segment, weight, tap and axil, the ones that
+read a valid recompute or log entry. No fault was tried on a read made
+outside the register tasks. The runs were `signoff run --only
+lock,design,bench` at each level; gate-level benches, coverage and
+mutants were not run on the new bench.
