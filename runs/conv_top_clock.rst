@@ -523,3 +523,67 @@ corner's mean arrival. What closes the window:
 Not tried: less insertion at the port registers, or a reference and pin
 registers on branches of the same make-up, so that the derates and the
 difference between the corners shrink together.
+
+Runs T19, T19a and T20: the clock-path slew limit
+-------------------------------------------------
+
+The top's SDC limits clock paths to 70 ps of transition. The timer holds a
+pin to a clock's clock-path limit only while that clock is ideal, so with
+propagated clocks the flow's reports and the sign-off command's electrical
+check held the tree's pins to the 150 ps data limit, and run F34 passed.
+Measured against 70 ps, the routed tree of T18 (commit 58a36bb, built
+again from a clean checkout) had 18 pins over at SS and 16 at TT and FF in
+the functional mode, the worst clkbuf_spine_column_1/A at 114.2 ps at SS
+and 107.8 ps at FF. The slews barely change with the corner, so the wire,
+not the driver, sets them. checks/clock_slew.tcl now holds every pin of
+each level's clock network to the SDC's clock-path limit on sign-off's
+exported layout and extraction, in both modes at SS, TT and FF.
+
+The old spine had a single root node and a single node for each half of
+the array, each driving two legs, and each half node drove two 85 um legs
+into two CKINVDCx16 inputs. T19a (a scratch run of the old flow/cts_top.tcl
+on T19's placement) read, on the placement estimate at SS::
+
+   clkbuf_spine_column_0 to _3/A   78.5 to 78.6 ps
+   clkbuf_feed_2_0_1_0/A           77.5 ps (a BUFx16f feed every 150 um)
+   clkbuf_spine_middle_0, _1/A     73.5, 74.2 ps
+   clkbuf_spine_half_0, _1/A       67.1, 67.6 ps
+   clkbuf_trunk_1 to _5/A          48.2 to 49.5 ps
+
+The new spine has one inverter for each direction at the root and at each
+half, legs repeated at half a trunk step, and a branch inverter halfway to
+each column node, so that each inverter drives one leg into one or two
+loads; the trunk's last inverter stands at its end, so that the root pair
+and the divider's gate hang on a short net, and the control clock's return
+trunk is repeated at half a trunk step.
+
+T19 built the top with it through detailed routing (TRUNK_STEP 80 um,
+FEED_STEP 90 um). Every spine, trunk and return pin read at most 46.0 ps on
+the placement estimate, but after routing, on the flow's extraction at SS
+(route.odb and route.spef), the feeds and the half inverters read half as
+much again or more::
+
+   clock pins 9311, over 70 ps: 2
+   clkbuf_feed_1_0_0_0/A    75.9 ps
+   clkbuf_feed_1_2_0_0/A    74.3 ps
+   clkbuf_spine_half_0/A    68.0 ps
+   clkbuf_spine_half_1/A    66.3 ps
+   clkbuf_trunk_5/A         66.2 ps
+
+T20 therefore has TRUNK_STEP 60 um (spine and return legs 30 um or less)
+and FEED_STEP 60 um. On its placement estimate the spine, trunk and return
+pins read 41.2 ps at most (clkbuf_return_0/A), the column nodes 34.2 to
+34.6 ps and every feed under 31 ps; the highest clock pins are three leaf
+clock gates' outputs (_31812__leaf3/GCLK 51.5 ps) and their registers,
+which the tree builder makes.
+
+The extra stages cost insertion. The partition branches' pin arrival with
+the view's insertion read 491.8 ps in T19a's first balancing round, 493.0 ps
+in the first trial of the new spine (TRUNK_STEP 80 with legs of a whole
+step), 510.9 ps in T19 and 533.3 ps in T20, which moves the flat insertion
+figure (656.7 ps in X5, against 600 ps) the wrong way.
+
+T19 also read setup at SS of -164.2 ps after routing and -14.4 ps after
+the threshold-voltage ECO, against -114.6 and +19.1 ps for T15 with the old
+spine; which paths lost it was not traced. T19 was stopped in its routed
+repair for T20.

@@ -12,7 +12,15 @@ checker.
 
 ![conv_top after its finishing stage in run T18: eight partitions, the top's logic in the spine and channels](runs/conv_top_t18.png)
 
-## State on the present RTL (runs F32 to F34)
+## State on the present RTL (runs F32 to F35, T19 and T20)
+
+The top is not signed off on the present flow. Its layout of runs T18 and
+F34 (below) misses the SDC's clock-path slew limit, which the sign-off
+command does not judge (Known issues), and the flow now builds a new clock
+spine for it (flow/cts_top.tcl, runs T19 and T20), with which no top has
+yet been through sign-off. The partition is unchanged: run F35 is the
+sign-off command on the rebuilt partition (P26, the same layout as P25)
+and gives SIGNOFF PASS with F32c's figures.
 
 Run F32 is `make signoff` in an empty build folder, on the RTL of commit
 6a6b855 and the flow of commit 97431dc, so both levels are laid out again
@@ -80,6 +88,39 @@ runs/conv_part_route.rst and runs/conv_top_clock.rst.
   layouts of P25 and T18; its derated timing reads conv_top's func SS
   setup at +14.6 ps and FF hold at +2.9 ps, and the flat func SS setup at
   -22.8 ps on 36 endpoints, as X5.
+
+## Known issues
+
+Misses that the sign-off command does not show. Each stays here with its
+figure until a sign-off run on the present flow shows it met.
+
+The command's electrical check holds the pins of a propagated clock to the
+150 ps data limit, not to the SDC's 70 ps clock-path limit, because the
+timer applies a clock-path limit only to an ideal clock. The project's
+check checks/clock_slew.tcl (`make checks-layout`) stands in: it holds
+every pin of each level's clock network to the SDC's clock-path limit on
+sign-off's exported layout and extraction, in both modes at SS, TT and FF.
+
+| item | figure | state |
+|---|---|---|
+| conv_top:electrical:slew/func/SS | 18 pins over, worst clkbuf_spine_column_1/A 114.2 ps and clkbuf_spine_column_0/A 109.1 ps (at most 70 ps), all on clock paths | open |
+| conv_top:electrical:slew/func/TT | 16 pins over, worst clkbuf_spine_column_1/A 107.1 ps and clkbuf_spine_column_0/A 101.8 ps | open |
+| conv_top:electrical:slew/func/FF | 16 pins over, worst clkbuf_spine_column_1/A 107.8 ps and clkbuf_spine_half_0/A 103.7 ps | open |
+| conv_top:electrical:slew/shift/SS | 18 pins over, worst clkbuf_spine_column_1/A 114.2 ps and clkbuf_spine_column_0/A 109.1 ps | open |
+| two more items of conv_top:electrical | reported as failing, without names or figures | open |
+
+The figures are those of a sign-off of commit 58a36bb (T18's layout) from
+a clean checkout. conv_part meets the limit: checks/clock_slew.tcl passes
+in all six mode and corner pairs on F35's exports (run X6, worst 59.6 ps at
+SS). The top's spine is rebuilt so that each inverter drives one leg of
+30 um or less into one or two loads, the trunk's and the tap feeds'
+repeaters stand 60 um apart, and the trunk's last inverter stands at its
+end (runs/conv_top_clock.rst).
+Run T20 built the top with this spine through global routing (setup
+-8.2 ps at SS on the global-routing estimate), and its spine, trunk and
+return pins read at most 41.2 ps and the feeds under 31 ps on the
+placement estimate; its detailed routing had not ended when this was
+written, and no sign-off ran on it.
 
 ## State after release 1.1
 
@@ -176,7 +217,8 @@ typical-only SRAM views, so it is an estimate.
 | clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 656.7 ps, control clock 606.4 ps (X4 on A7: 714.0 and 661.0 ps; F29: 723.6 and 729.1 ps) | X5 |
 | clock skew, flat at SS | 100 ps across the hierarchy | core clock 121.4 ps, control clock 41.9 ps (X4: 145.9 and 39.6 ps; F29: 113.5 and 134.5 ps); partition alone 38.0 ps (F32b; its 60 ps share in the specification) | X5, F32b |
 | clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | every item passes: port registers 45.4 ps from the mean, clock slew 44.6 ps (F29: 80.9 ps at TT and 109.5 ps at FF; F31: 45.8 ps at SS) | F34 |
-| slew and capacitance | within the limits | conv_part: 0 pins over (F32b); conv_top: 0 pins over at every corner in both modes (F34; F32 on T15: 35 at SS, 23 at TT, 22 at FF, worst 255.8 ps; F33 on T16: 16, 15 and 15) | F32b, F34 |
+| slew and capacitance | within the limits (the command's electrical check; see clock-path slew for clock pins) | conv_part: 0 pins over (F32b); conv_top: 0 pins over at every corner in both modes (F34; F32 on T15: 35 at SS, 23 at TT, 22 at FF, worst 255.8 ps; F33 on T16: 16, 15 and 15) | F32b, F34 |
+| clock-path slew | 70 ps on every pin of a clock network (the SDC) | conv_part: 0 pins over in both modes at SS, TT and FF, worst 59.6 ps at SS (X6 on F35); conv_top: 18 pins over at SS on T18's layout, worst 114.2 ps (Known issues); T20 not yet measured after routing | X6, T20 |
 | clock slew, conv_part | 60 ps at TT | 42.7 ps; insertion 197.9 ps, skew 38.0 ps, port registers 15.0 ps from the mean | F32b |
 | clock wires over 25 um on trunk layers | every one | conv_part 0 of 9 off M5 and M6; conv_top 0 of 65 off M6 and M7 | X5 |
 | static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 5.55 mV (0.793%, F32b); conv_top 9.84 mV on VDD and 9.95 mV on VSS (1.41% and 1.42%, F34), each within its share; F29: 12.7 and 12.9 mV at the top | F32b, F34 |
@@ -279,7 +321,8 @@ numpy, pytest and docutils.
   ended, since its levels check reads the partition's report. The
   clock-layer report, floorplan figures, SLVT share, flat timing
   across the hierarchy at SS and FF in both modes, and clock insertion and
-  skew (`make checks-layout`) follow both sign-off runs. Each part's exit
+  skew, and the clock-path slew of each level (`make checks-layout`)
+  follow both sign-off runs. Each part's exit
   status is kept in build/signoff/status, and the target fails at the end
   if any part missed. From an empty build folder it routes both levels
   in full: in run F32 the partition's stages took 72 minutes and the
