@@ -577,6 +577,22 @@ pins read 41.2 ps at most (clkbuf_return_0/A), the column nodes 34.2 to
 clock gates' outputs (_31812__leaf3/GCLK 51.5 ps) and their registers,
 which the tree builder makes.
 
+T20 was routed with 4 router violations left for the routed repair
+(setup -8.2 ps at SS at global routing, against T19's -42.1 ps). On the
+flow's extraction of its routed database at SS, in both modes::
+
+   clock pins 9333, over 70 ps: 0
+   u_regs.log_entry[80]_reg/CLK            58.3 ps (a leaf of the tree builder)
+   clkbuf_leaf_12_clkbuf_tap_3_2_net/A     55.8 ps
+   clkbuf_spine_branch_1/A                 54.9 ps
+   clkbuf_return_6/A                       54.0 ps
+   clkbuf_trunk_6/A                        47.8 ps
+   clkbuf_spine_column_1/A                 46.8 ps
+
+This is the flow's extraction, not sign-off's, before the top's ECO stages,
+and TT and FF were not read; no sign-off and no checks/clock_slew.tcl ran
+on a top with the new spine.
+
 The extra stages cost insertion. The partition branches' pin arrival with
 the view's insertion read 491.8 ps in T19a's first balancing round, 493.0 ps
 in the first trial of the new spine (TRUNK_STEP 80 with legs of a whole

@@ -116,11 +116,15 @@ SS). The top's spine is rebuilt so that each inverter drives one leg of
 30 um or less into one or two loads, the trunk's and the tap feeds'
 repeaters stand 60 um apart, and the trunk's last inverter stands at its
 end (runs/conv_top_clock.rst).
-Run T20 built the top with this spine through global routing (setup
--8.2 ps at SS on the global-routing estimate), and its spine, trunk and
-return pins read at most 41.2 ps and the feeds under 31 ps on the
-placement estimate; its detailed routing had not ended when this was
-written, and no sign-off ran on it.
+Run T20 built the top with this spine through detailed routing (setup
+-8.2 ps at SS at global routing, 4 router violations left for the routed
+repair). On the flow's own extraction of its routed database at SS, none of
+its 9,333 clock pins is over 70 ps in either mode: the worst is a leaf
+register at 58.3 ps (u_regs.log_entry[80]_reg/CLK) and the worst of the
+spine 54.9 ps (clkbuf_spine_branch_1/A). That is not sign-off's extraction,
+it precedes the top's ECO stages, and TT and FF were not read, so the items
+stay open until the sign-off command and checks/clock_slew.tcl have run on
+a finished layout.
 
 ## State after release 1.1
 
@@ -218,7 +222,7 @@ typical-only SRAM views, so it is an estimate.
 | clock skew, flat at SS | 100 ps across the hierarchy | core clock 121.4 ps, control clock 41.9 ps (X4: 145.9 and 39.6 ps; F29: 113.5 and 134.5 ps); partition alone 38.0 ps (F32b; its 60 ps share in the specification) | X5, F32b |
 | clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | every item passes: port registers 45.4 ps from the mean, clock slew 44.6 ps (F29: 80.9 ps at TT and 109.5 ps at FF; F31: 45.8 ps at SS) | F34 |
 | slew and capacitance | within the limits (the command's electrical check; see clock-path slew for clock pins) | conv_part: 0 pins over (F32b); conv_top: 0 pins over at every corner in both modes (F34; F32 on T15: 35 at SS, 23 at TT, 22 at FF, worst 255.8 ps; F33 on T16: 16, 15 and 15) | F32b, F34 |
-| clock-path slew | 70 ps on every pin of a clock network (the SDC) | conv_part: 0 pins over in both modes at SS, TT and FF, worst 59.6 ps at SS (X6 on F35); conv_top: 18 pins over at SS on T18's layout, worst 114.2 ps (Known issues); T20 not yet measured after routing | X6, T20 |
+| clock-path slew | 70 ps on every pin of a clock network (the SDC) | conv_part: 0 pins over in both modes at SS, TT and FF, worst 59.6 ps at SS (X6 on F35); conv_top: 18 pins over at SS on T18's layout, worst 114.2 ps (Known issues); T20 after detailed routing, before its ECO stages: 0 of 9,333 clock pins over at SS in both modes, worst 58.3 ps (flow's extraction, not sign-off's) | X6, T20 |
 | clock slew, conv_part | 60 ps at TT | 42.7 ps; insertion 197.9 ps, skew 38.0 ps, port registers 15.0 ps from the mean | F32b |
 | clock wires over 25 um on trunk layers | every one | conv_part 0 of 9 off M5 and M6; conv_top 0 of 65 off M6 and M7 | X5 |
 | static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 5.55 mV (0.793%, F32b); conv_top 9.84 mV on VDD and 9.95 mV on VSS (1.41% and 1.42%, F34), each within its share; F29: 12.7 and 12.9 mV at the top | F32b, F34 |
