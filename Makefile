@@ -167,9 +167,12 @@ place-top: stitch-top
 	  env $(TOP_ENV) $(OPENROAD) flow/place.tcl
 	@$(MAKE) --no-print-directory picture-top
 
+# CTS_LIFT_PINS: clock pins moved one stage up the tree after the tree builder (flow/cts_top.tcl); ctrl_phase_reg
+# read 55.5 ps after the port registers' mean clock arrival at SS against 45.5 ps (run F36q).
+TOP_CTS := CTS_LIFT_PINS=ctrl_phase_reg/CLK
 cts-top: place-top
-	@$(STAGE) $(TOP)/cts "flow/cts.tcl flow/cts_top.tcl flow/clock_gates.tcl $(SESSION) $(TOP_SDC) $(TOP)/place.odb $(PART_VIEW_FILES)" "$(TOP_ENV)" \
-	  env $(TOP_ENV) $(OPENROAD) flow/cts.tcl
+	@$(STAGE) $(TOP)/cts "flow/cts.tcl flow/cts_top.tcl flow/clock_gates.tcl $(SESSION) $(TOP_SDC) $(TOP)/place.odb $(PART_VIEW_FILES)" "$(TOP_ENV) $(TOP_CTS)" \
+	  env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) flow/cts.tcl
 
 # The top's hold is repaired at SS in the functional mode with global routing, then in sessions of their own at SS
 # in the shift mode and at FF in both modes.
@@ -214,21 +217,25 @@ eco-route-top: eco-top
 # reads the extraction before the constraints, as sign-off does: SLVT twins for the cells of the paths under
 # ECO_FIX_SETUP ps of setup slack at SS, given back one a path where FF hold would fall under ECO_FIX_HOLD ps; hold
 # buffers taken off the paths that still miss, the slowest at SS first, while the FF hold slack through each stays at
-# ECO_FIX_HOLD; a buffer halfway to the pins over ECO_FIX_SLEW ps of slew at SS; and the nets of ECO_FIX_NETS routed
-# again, the two nets of the one routing fault (M4 corner spacing) that sign-off run F32 found and the flow's router
-# did not. Two rounds, each given as ROUND FROM TO REACH PADDING SPAN: the first reroutes the nets of the cells
+# ECO_FIX_HOLD; a chain of hold buffers at each endpoint under ECO_FIX_HOLD ps of hold at FF in either mode, the
+# cheapest mix of ECO_FIX_HOLD_FAST and ECO_FIX_HOLD_SLOW (CELL:GAIN:COST, ps of hold at FF and of setup at SS, as
+# read on T20's chains) that reaches it and keeps ECO_FIX_SETUP_FLOOR ps of setup at SS (on T20 the twins had taken
+# the input ports' paths to -18.1 ps of FF hold with 60 ps of setup slack at SS on them); a buffer halfway to the
+# pins over ECO_FIX_SLEW ps of slew at SS; and the nets of ECO_FIX_NETS routed again, the two nets of the one routing
+# fault (M4 corner spacing) that sign-off run F32 found and the flow's router did not. Two rounds, each given as ROUND FROM TO REACH PADDING SPAN: the first reroutes the nets of the cells
 # within 2 um of each new or moved one and gives each slew violator its own buffer; on T15's database it met setup
 # (+4.5 ps) and hold, but the nets routed again came back with 22 new slew violators (run T16). The second reroutes
 # only the nets of the new and moved cells, pads new cells by two sites, as the partition's second hold round does,
 # and lets the violators of a net within 40 um of each other share one buffer. The report step writes each corner's
 # and mode's slack to reports/eco_fix.rpt.
-TOP_ECO_FIX := ECO_FIX_SETUP=15 ECO_FIX_HOLD=8 ECO_FIX_SLEW=140 ECO_FIX_BUFFER=BUFx6f_ASAP7_75t_SL
+TOP_ECO_FIX := ECO_FIX_SETUP=15 ECO_FIX_HOLD=8 ECO_FIX_SLEW=140 ECO_FIX_BUFFER=BUFx6f_ASAP7_75t_SL \
+  ECO_FIX_HOLD_FAST=BUFx2_ASAP7_75t_SL:9.3:21 ECO_FIX_HOLD_SLOW=BUFx2_ASAP7_75t_R:12.5:33 ECO_FIX_SETUP_FLOOR=5
 TOP_ECO_FIX_ROUNDS := "1 eco_route eco_fix1 2 0 0 _12822_,net16276" "2 eco_fix1 eco_fix 0 2 40 ,"
 eco-fix-top: eco-route-top
 	@$(STAGE) $(TOP)/eco_fix "flow/spef.tcl flow/eco_fix_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco_route.odb $(PART_VIEW_FILES)" \
 	  "$(TOP_ENV) $(TOP_ECO_FIX) $(ROUTE_THREADS)" sh -c 'for round in $(TOP_ECO_FIX_ROUNDS); do set -- $$round; \
 	      env $(TOP_ENV) SPEF_DB=$$2 $(OPENROAD) flow/spef.tcl || exit 1; \
-	      for step in swaps_ss swaps_ff plan_ss plan_ff; do \
+	      for step in swaps_ss swaps_ff holds_func holds_shift plan_ss plan_ff; do \
 	        env $(TOP_ENV) $(TOP_ECO_FIX) ECO_FROM=$$2 ECO_STEP=$$step $(OPENROAD) flow/eco_fix_top.tcl || exit 1; done; \
 	      env $(TOP_ENV) $(TOP_ECO_FIX) THREADS=$(ROUTE_THREADS) ECO_FROM=$$2 ECO_TO=$$3 ECO_STEP=apply ECO_FIX_ROUND=$$1 \
 	        ECO_FIX_REACH=$$4 ECO_FIX_PADDING=$$5 ECO_FIX_SPAN=$$6 ECO_FIX_NETS=$$7 $(OPENROAD) flow/eco_fix_top.tcl || exit 1; \
@@ -244,7 +251,7 @@ eco-fix-top: eco-route-top
 eco-fix3-top: eco-fix-top
 	@$(STAGE) $(TOP)/eco_fix3 "flow/spef.tcl flow/eco_fix_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco_fix.odb $(PART_VIEW_FILES)" \
 	  "$(TOP_ENV) $(TOP_ECO_FIX) $(ROUTE_THREADS)" sh -c 'env $(TOP_ENV) SPEF_DB=eco_fix $(OPENROAD) flow/spef.tcl && \
-	    for step in swaps_ss swaps_ff plan_ss plan_ff; do \
+	    for step in swaps_ss swaps_ff holds_func holds_shift plan_ss plan_ff; do \
 	      env $(TOP_ENV) $(TOP_ECO_FIX) ECO_FROM=eco_fix ECO_STEP=$$step $(OPENROAD) flow/eco_fix_top.tcl || exit 1; done && \
 	    env $(TOP_ENV) $(TOP_ECO_FIX) THREADS=$(ROUTE_THREADS) ECO_FROM=eco_fix ECO_TO=eco_fix3 ECO_STEP=apply ECO_FIX_ROUND=3 \
 	      ECO_FIX_REACH=0 ECO_FIX_PADDING=2 ECO_FIX_SPAN=40 ECO_FIX_NETS=, $(OPENROAD) flow/eco_fix_top.tcl && \

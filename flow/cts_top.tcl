@@ -406,6 +406,51 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# Each clock pin in CTS_LIFT_PINS (comma-separated) is moved from the net of the tree buffer that drives it to that
+# buffer's input net, one stage up the tree, and a buffer left without loads is removed. Run F36q read the port
+# register ctrl_phase_reg 55.5 ps after the port registers' mean clock arrival at SS (the limit is 45.5 ps): it
+# stands at the far end of the feed from the spine to its tap, and the tree builder hung it two levels of about 20 ps
+# each below the tap. Only a non-inverting buffer is passed, so the clock's sense is kept.
+if {[info exists ::env(CTS_LIFT_PINS)] && $::env(CTS_LIFT_PINS) ne ""} {
+  foreach name [split $::env(CTS_LIFT_PINS) ,] {
+    if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+      error "CTS_LIFT_PINS: $name is not INSTANCE/PIN"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "CTS_LIFT_PINS: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "CTS_LIFT_PINS: $name is not a connected pin"
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "CTS_LIFT_PINS: $name is not driven by a buffer"
+    }
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      error "CTS_LIFT_PINS: the buffer [$buffer getName] in front of $name has no input net"
+    }
+    $iterm disconnect
+    $iterm connect $upper
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    puts "lifted $name from [$net getName] to [$upper getName]"
+    if {!$loads} {
+      puts "removed [$buffer getName], left without loads"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Each branch that arrives early gets delay buffers at its root, in up to four rounds: every tap of either clock,
 # and each column's pair of partitions with their view's insertion added. A BUFx4 adds about 27 ps at SS, so a
 # branch within half of that of the latest is left as it is.

@@ -6,13 +6,18 @@ file mkdir $out/reports $out/eco_fix
 #             SLVT twins, which have the same footprint and pins, so that no wire moves;
 #   swaps_ff  at FF, the twins are taken and every path that they bring under ECO_FIX_HOLD (ps) of hold slack, and
 #             did not miss it before, gets its cells back;
-#   plan_ss   at SS with the twins, the paths that still miss setup list their hold buffers with their delays, and
-#             the pins over ECO_FIX_SLEW (ps) of slew are listed;
+#   holds_func, holds_shift
+#             at FF with the twins, in each mode, the endpoints under ECO_FIX_HOLD (ps) of hold slack are listed;
+#   plan_ss   at SS with the twins, the paths that still miss setup list their hold buffers with their delays, the
+#             pins over ECO_FIX_SLEW (ps) of slew are listed, and each endpoint under the hold target gets a chain of
+#             hold buffers at its pin: of ECO_FIX_HOLD_FAST and ECO_FIX_HOLD_SLOW, the cheapest mix in setup at SS
+#             that reaches the target at FF and keeps ECO_FIX_SETUP_FLOOR (ps) of setup slack, or, where none does,
+#             the mix that gives the most hold within it;
 #   plan_ff   at FF with the twins, hold buffers are taken off those paths, the slowest at SS first, for as long as
 #             the hold slack through each stays at ECO_FIX_HOLD or more;
-#   apply     at SS: the twins, the buffers taken off, a buffer halfway to each slew violator, and the wires of the
-#             nets in ECO_FIX_NETS; the nets of new, removed and moved cells and of the cells beside them are routed
-#             again;
+#   apply     at SS: the twins, the buffers taken off, the hold buffers, a buffer halfway to each slew violator, and
+#             the wires of the nets in ECO_FIX_NETS; the nets of new, removed and moved cells and of the cells beside
+#             them are routed again;
 #   report    on the extraction of the result, at the corner and in the mode given.
 #
 # Why (sign-off run F32 on run T15): the input ports' paths carry the hold buffers of the flow's FF rounds, which met
@@ -22,6 +27,12 @@ file mkdir $out/reports $out/eco_fix
 # paths read 21 ps less hold at FF and 11 ps more setup at SS than in sign-off (dbg session on F32's layout). An RVT
 # BUFx2 on these paths costs about 33 ps at SS and 13.5 ps at FF, its SLVT twin about 21 and 10, so the twins win
 # about 3.3 ps of setup at SS for each ps of hold at FF and are taken first; taking off a buffer wins 2.1 to 2.6.
+# The hold buffers (run T20): the paths that were under the hold target before the twins keep their twins, since
+# the routed repair left them there; on T20 the first round's twins took the input ports' paths from -0.9 ps of
+# FF hold (core_pin_rst_n_reg +4.2 ps) to -18.1 ps, with 60 ps of setup slack at SS left on them. On T20's chains
+# an SLVT BUFx2 gave about 9.3 ps at FF for 21 ps at SS and an RVT BUFx2 12.5 ps for 33 ps, 2.1 to 2.6 ps of setup
+# for each ps of hold against 3.3 for giving back a twin, so the hold is taken back with buffers, within the setup
+# slack that the twins made.
 # The slew violators of F32 were long wires (net13626: 5.8 kohm and 32 fF after routing, 116 um between its pins),
 # which the routed repair's estimate took for shorter ones.
 
@@ -30,6 +41,13 @@ set from $::env(ECO_FROM)
 set dir $out/eco_fix
 set setup_target $::env(ECO_FIX_SETUP)
 set hold_target $::env(ECO_FIX_HOLD)
+# the two hold buffers, each CELL:GAIN:COST, the hold that it gives at FF and the setup that it costs at SS (ps)
+foreach {kind setting} {fast ECO_FIX_HOLD_FAST slow ECO_FIX_HOLD_SLOW} {
+  if {![info exists ::env($setting)] || [llength [split $::env($setting) :]] != 3} {
+    error "$setting must be CELL:GAIN:COST"
+  }
+  lassign [split $::env($setting) :] ${kind}_cell ${kind}_gain ${kind}_cost
+}
 
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -103,6 +121,16 @@ proc report_text {args} {
   close $channel
   file delete $path
   return $text
+}
+
+# {pin slack} of each endpoint that find_timing_paths returns for ARGS, the pin by its full name and the slack in ps;
+# the path ends are read before any other report, which frees them
+proc endpoint_pins {args} {
+  set lines {}
+  foreach path_end [find_timing_paths {*}$args] {
+    lappend lines [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  return $lines
 }
 
 proc twin_of {master} {
@@ -312,6 +340,94 @@ switch $step {
     }
     write_list $dir/slew.txt $lines
     puts "ECO fix: [llength $lines] pins over $::env(ECO_FIX_SLEW) ps of slew at SS"
+
+    # hold buffers for the endpoints under the hold target at FF in either mode, within the setup slack at SS
+    # back to the functional mode's case, which the slew report above took off
+    set_case_analysis 0 [get_ports scan_en]
+    set holds [dict create]
+    foreach mode {func shift} {
+      foreach line [read_list $dir/holds_$mode.txt] {
+        lassign $line endpoint slack
+        if {![dict exists $holds $endpoint] || $slack < [dict get $holds $endpoint]} {
+          dict set holds $endpoint $slack
+        }
+      }
+    }
+    set lines {}
+    set short {}
+    set count 0
+    dict for {endpoint hold} $holds {
+      set pin [get_pins -quiet $endpoint]
+      if {$pin eq ""} {
+        set pin [get_pins [escaped $endpoint]]
+      }
+      # setup in the functional mode, or, for a pin that only the shift mode times, with scan_en left free
+      set setup ""
+      foreach free {0 1} {
+        if {$free} {
+          unset_case_analysis [get_ports scan_en]
+        }
+        foreach row [split [report_text -path_delay max -to $pin -format full] "\n"] {
+          if {[regexp {^\s*(-?[0-9.]+)\s+slack} $row -> setup]} break
+        }
+        if {$free} {
+          set_case_analysis 0 [get_ports scan_en]
+        }
+        if {$setup ne ""} break
+      }
+      if {$setup eq ""} {
+        error "no setup path to $endpoint at SS"
+      }
+      # the cheapest mix of fast and slow hold buffers that reaches the target within the setup room, or else the
+      # mix that gives the most hold within it
+      set need [expr {$hold_target - $hold}]
+      set room [expr {$setup - $::env(ECO_FIX_SETUP_FLOOR)}]
+      set best ""
+      for {set fast 0} {$fast <= 6} {incr fast} {
+        for {set slow 0} {$slow <= 6} {incr slow} {
+          set gain [expr {$fast * $fast_gain + $slow * $slow_gain}]
+          set cost [expr {$fast * $fast_cost + $slow * $slow_cost}]
+          if {$cost > $room} {
+            continue
+          }
+          set reach [expr {$gain >= $need}]
+          if {$best eq ""} {
+            set best [list $fast $slow $gain $cost $reach]
+            continue
+          }
+          lassign $best - - best_gain best_cost best_reach
+          if {($reach && !$best_reach) || ($reach && $best_reach && $cost < $best_cost) ||
+              (!$reach && !$best_reach && $gain > $best_gain)} {
+            set best [list $fast $slow $gain $cost $reach]
+          }
+        }
+      }
+      if {$best eq ""} {
+        set best [list 0 0 0 0 0]
+      }
+      lassign $best fast slow gain cost reach
+      if {!$reach} {
+        lappend short "$endpoint: hold $hold ps at FF, setup $setup ps at SS, $fast fast and $slow slow hold buffers\
+          give [format %.1f $gain] of [format %.1f $need] ps"
+      }
+      if {$fast + $slow} {
+        lappend lines [list $endpoint $fast $slow $hold $setup]
+        incr count [expr {$fast + $slow}]
+      }
+    }
+    write_list $dir/holdbuf.txt $lines
+    write_list $dir/holdbuf_short.txt $short
+    puts "ECO fix: [dict size $holds] endpoints under $hold_target ps of hold at FF, $count hold buffers on\
+      [llength $lines] of them, [llength $short] short of the target"
+  }
+
+  holds_func - holds_shift {
+    set mode [string range $step 6 end]
+    load_corner FF $mode 1
+    apply_swaps $dir/swaps.txt
+    set lines [endpoint_pins -path_delay min -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1]
+    write_list $dir/holds_$mode.txt $lines
+    puts "ECO fix: [llength $lines] endpoints under $hold_target ps of hold at FF in $mode mode with the twins"
   }
 
   plan_ff {
@@ -410,6 +526,29 @@ switch $step {
       }
     }
 
+    # the hold buffers, a chain in front of each endpoint's pin, placed at the pin
+    set held 0
+    foreach line [read_list $dir/holdbuf.txt] {
+      lassign $line endpoint fast slow
+      set pin [get_pins -quiet $endpoint]
+      if {$pin eq ""} {
+        set pin [get_pins [escaped $endpoint]]
+      }
+      set sink [sta::sta_to_db_pin $pin]
+      if {[llength $sink] != 1 || [lindex $sink 0] eq "NULL"} {
+        error "hold endpoint $endpoint is not a cell pin"
+      }
+      set box [[lindex $sink 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+      touch [[lindex $sink 0] getNet]
+      foreach master [concat [lrepeat $fast $fast_cell] [lrepeat $slow $slow_cell]] {
+        insert_buffer -buffer_cell [get_lib_cells $master] -load_pins $pin -location [list $x $y] \
+          -buffer_name holdfix${round}_$held -net_name holdfix${round}_net$held
+        incr held
+      }
+    }
+
     # A buffer halfway between the driver and the slew violators of a net. Violators of one net within ECO_FIX_SPAN um
     # of each other share one buffer, halfway to their centre; otherwise each gets its own (ECO_FIX_SPAN = 0).
     set violators [dict create]
@@ -463,7 +602,8 @@ switch $step {
       }
       touch $net
     }
-    puts "ECO fix: [dict size $swapped] twins, [llength $names] buffers taken off, $added buffers added"
+    puts "ECO fix: [dict size $swapped] twins, [llength $names] buffers taken off, $held hold buffers and $added slew\
+      buffers added"
 
     # new cells keep ECO_FIX_PADDING sites free on each side, so that the router reaches the pins beside them;
     # insert_buffer may add a number to the name that it is given, so they are found by name against the start
