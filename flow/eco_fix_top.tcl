@@ -359,7 +359,12 @@ switch $step {
     dict for {endpoint hold} $holds {
       set pin [get_pins -quiet $endpoint]
       if {$pin eq ""} {
-        set pin [get_pins [escaped $endpoint]]
+        set pin [get_pins -quiet [escaped $endpoint]]
+      }
+      # an output port gets no hold buffer here; it is listed as short
+      if {$pin eq ""} {
+        lappend short "$endpoint: hold $hold ps at FF, not a cell pin, no hold buffer"
+        continue
       }
       # setup in the functional mode, or, for a pin that only the shift mode times, with scan_en left free
       set setup ""
