@@ -248,16 +248,21 @@ eco-fix-top: eco-route-top
 # A third round of the same ECO on the second's database, in a stage of its own: after the two rounds and the
 # finishing stage, run T17 kept setup (+11.8 ps at SS) and hold but left two pins over the slew limit at SS (158.3 ps
 # at _24110_/A1 and _22519_/A). Its report step writes reports/eco_fix.rpt again.
+# The third round plans its hold buffers with the figures that the first round's buffers gave on run T22 (an SLVT
+# BUFx2 7.3 ps of hold at FF for 17 ps of setup at SS, an RVT BUFx2 7.6 ps for 18 ps), against T20's estimates
+# (9.3 for 21 and 12.5 for 33) with which the first two rounds plan; with those, endpoints 3 to 5 ps short of
+# hold and 20 to 25 ps of setup were left without a buffer.
+TOP_ECO_FIX3 := $(TOP_ECO_FIX) ECO_FIX_HOLD_FAST=BUFx2_ASAP7_75t_SL:7.3:17 ECO_FIX_HOLD_SLOW=BUFx2_ASAP7_75t_R:7.6:18
 eco-fix3-top: eco-fix-top
 	@$(STAGE) $(TOP)/eco_fix3 "flow/spef.tcl flow/eco_fix_top.tcl $(SESSION) $(TOP_SDC) $(TOP)/eco_fix.odb $(PART_VIEW_FILES)" \
-	  "$(TOP_ENV) $(TOP_ECO_FIX) $(ROUTE_THREADS)" sh -c 'env $(TOP_ENV) SPEF_DB=eco_fix $(OPENROAD) flow/spef.tcl && \
+	  "$(TOP_ENV) $(TOP_ECO_FIX3) $(ROUTE_THREADS)" sh -c 'env $(TOP_ENV) SPEF_DB=eco_fix $(OPENROAD) flow/spef.tcl && \
 	    for step in swaps_ss swaps_ff holds_func holds_shift plan_ss plan_ff; do \
-	      env $(TOP_ENV) $(TOP_ECO_FIX) ECO_FROM=eco_fix ECO_STEP=$$step $(OPENROAD) flow/eco_fix_top.tcl || exit 1; done && \
-	    env $(TOP_ENV) $(TOP_ECO_FIX) THREADS=$(ROUTE_THREADS) ECO_FROM=eco_fix ECO_TO=eco_fix3 ECO_STEP=apply ECO_FIX_ROUND=3 \
+	      env $(TOP_ENV) $(TOP_ECO_FIX3) ECO_FROM=eco_fix ECO_STEP=$$step $(OPENROAD) flow/eco_fix_top.tcl || exit 1; done && \
+	    env $(TOP_ENV) $(TOP_ECO_FIX3) THREADS=$(ROUTE_THREADS) ECO_FROM=eco_fix ECO_TO=eco_fix3 ECO_STEP=apply ECO_FIX_ROUND=3 \
 	      ECO_FIX_REACH=0 ECO_FIX_PADDING=2 ECO_FIX_SPAN=40 ECO_FIX_NETS=, $(OPENROAD) flow/eco_fix_top.tcl && \
 	    env $(TOP_ENV) SPEF_DB=eco_fix3 $(OPENROAD) flow/spef.tcl && \
 	    rm -f $(TOP)/reports/eco_fix.rpt && for run in SS:func SS:shift FF:func FF:shift TT:func; do \
-	      env $(TOP_ENV) $(TOP_ECO_FIX) ECO_FROM=eco_fix3 ECO_STEP=report ECO_CORNER=$${run%:*} \
+	      env $(TOP_ENV) $(TOP_ECO_FIX3) ECO_FROM=eco_fix3 ECO_STEP=report ECO_CORNER=$${run%:*} \
 	        ECO_MODE=$${run#*:} $(OPENROAD) flow/eco_fix_top.tcl || exit 1; done'
 
 finish-top: eco-fix3-top
