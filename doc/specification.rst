@@ -800,23 +800,29 @@ the core cycle that ends on a control edge.
 Clock tree
 ~~~~~~~~~~
 
-The clock pin is at the southwest corner. A buffer beside it drives the
+The clock pin is at the southwest corner. A BUFx16f beside it drives the
 top trunk up the west margin on M7 (about 169 um) and east along the spine
 on M6 (about 334 um) to the die centre, through SLVT inverters (INVx13)
-that each drive at most 80 um of the path and come in pairs. The die
-centre is the root of an H-tree along the spine: an inverter at the root,
-one halfway to each half of the array, one for each half and one for each
-column, which drives the clock pins of its south and north partition from
-the same x. The four levels invert, so each column node drives the true
-clock. Every segment of the H-tree is 85 um or less and every branch from
-the root has the same length, about 252 um, so the partitions are balanced
-by wire length and not by delay cells. The trunk keeps each layer's own
-width, because the extraction rules used at sign-off give a wider wire the
-resistance and capacitance of a 32 nm one.
+that each drive at most 60 um of the path and come in pairs, the last at
+the trunk's end, so that the root inverters and the divider's gate hang on
+a short net. The die centre is the root of an H-tree along the spine: a
+pair of root inverters, one for each half of the array, each drives a leg
+repeated by inverters every 30 um to a pair of half inverters, one for each
+column of the half; each half inverter drives a branch inverter halfway to
+its column node, a CKINVDCx16 that drives the clock pins of its south and
+north partition from the same x. Every inverter of the H-tree drives one
+leg of at most 30 um into one or two loads, since the clock nets read half
+as much slew again after routing as on the placement estimate, against the
+70 ps clock-path limit. The inverters come to an even number, so each
+column node drives the true clock, and every branch from the root has the
+same length, about 252 um, so the partitions are balanced by wire length and
+not by delay cells. The trunk keeps each layer's own width, because the
+extraction rules used at sign-off give a wider wire the resistance and
+capacitance of a 32 nm one.
 
 The divider's clock gate stands beside the root, on the true clock of the
 root's input, so ctrl_clk shares the whole trunk with core_clk. Its return
-trunk, of inverters like the trunk, runs west along the spine to the
+trunk, of INVx13 every 30 um, runs west along the spine to the
 vertical channel nearest the control registers, down that channel, and
 west along the south margin to the register port's registers at the
 southwest corner.
@@ -828,8 +834,13 @@ each group of at most 120 clock pins within 40 um roots a tree from the
 tree builder. The feed from the node to the tap runs in the channels and
 margins, and a feed longer than 30 um starts with a BUFx16f beside its
 node, so that the node's own net stays short, with BUFx16f repeaters every
-150 um after it. The top's clock gates stand at the leaves of the tap
-trees, cloned and sized as in the partition (below). Every top register, the pin registers at the southwest corner
+60 um after it. Each column node drives its taps' feeds through a BUFx24 of
+its own beside it, so that the node drives its two partition pins alone. The top's clock gates stand at the leaves of the tap
+trees, cloned and sized as in the partition (below). After the tree
+builder, the clock pin of the port register ctrl_phase_reg moves one stage
+up its tap's tree, to the input of the buffer that drove it, because it
+stands at the far end of the longest feed and came 55.5 ps after the port
+registers' mean arrival at SS, against 45.5 ps (run F36q). Every top register, the pin registers at the southwest corner
 included, therefore reaches its clock over the same trunk wire as the
 partitions. Each tap is then balanced to the partitions' registers (pin
 arrival plus the mean of the partition view's shortest and longest clock
@@ -869,9 +880,13 @@ Budget
 ^^^^^^
 
 The stage delays below are at SS with the derates. The partition's rows
-come from the clock-tree trial T10 on placement parasitics, and the top's
-from the extraction of the routed top of run A7, whose trunk and H-tree
-are those above except that each column node still drove its taps' feeds.
+come from the clock-tree trial T10 on placement parasitics. The top's come
+from run T22, the layout that the present flow builds, on sign-off's
+exported layout and extraction at SS in the functional mode (run F38;
+flow/report_spine.tcl, run X9). A delay is taken from the later of the
+input's two edges to the output, a slew at the stage's input, and a span is
+half the perimeter of the box of the pins of the net that the stage
+drives.
 
 .. list-table::
    :header-rows: 1
@@ -879,38 +894,69 @@ are those above except that each column node still drove its taps' feeds.
    * - stage
      - load
      - delay
+     - input slew
    * - partition pin buffer, BUFx16f
      - 80 um of M5 to the tree's root
      - 23 ps
+     -
    * - partition tree level, BUFx16f or BUFx24
      - 12 to 47 fF
      - 26 to 36 ps
+     -
    * - leaf buffer or clock gate
      - 16 to 25 registers
      - 31 to 44 ps
+     -
    * - top pin buffer, BUFx16f
-     - the first trunk inverter, 16 fF
-     - 24 ps
-   * - top trunk inverter, INVx13
-     - 72 um of M6 or M7 and the next inverter, 17 to 26 fF
-     - 24 to 28 ps, and 45 ps on one segment that the router jogged
-       back and forth between M6 and M7 along the spine
-   * - H-tree root, CKINVDCx16
-     - two branches of 84 um and the divider's gate, 42 fF
-     - 52 ps
-   * - H-tree middle node, INVx13
-     - 84 um to the half node, 24 to 28 fF
-     - 31 to 37 ps
-   * - H-tree half node, CKINVDCx16
-     - two branches of 84 um, 49 to 53 fF
-     - 47 to 66 ps
-   * - H-tree column node, CKINVDCx16
-     - two partition clock pins and, in A7, the taps' feeds, 32 to 48 fF
-     - 44 to 75 ps
+     - the first trunk inverter, 51 um span
+     - 24.2 ps
+     - 20.1 ps
+   * - top trunk inverter, INVx13 (ten)
+     - the next inverter over 49 to 51 um of M6 or M7; the last, at the
+       trunk's end, the two root inverters and the divider's gate
+     - 9.5 to 16.6 ps
+     - 27.6 to 53.6 ps
+   * - H-tree root inverter, INVx13 (two)
+     - one leg, 24 um
+     - 12.1 ps
+     - 28.8 to 29.1 ps
+   * - H-tree leg inverter, INVx13 (twelve)
+     - one leg, 24 to 25 um; the last the two half inverters
+     - 8.6 to 14.1 ps
+     - 21.4 to 33.5 ps
+   * - H-tree half inverter, INVx13 (four)
+     - the branch inverter, 42 um
+     - 10.2 to 10.9 ps
+     - 38.0 to 48.0 ps
+   * - H-tree branch inverter, INVx13 (four)
+     - the column node, 42 um
+     - 13.8 to 17.5 ps
+     - 35.9 to 56.3 ps
+   * - H-tree column node, CKINVDCx16 (four)
+     - two partition clock pins and the taps' buffer, 13 um
+     - 9.6 to 10.0 ps
+     - 38.4 to 47.8 ps
+   * - column taps' buffer, BUFx24 (four)
+     - the starts of 9 to 20 feeds, 37 to 54 um
+     - 31.9 to 35.5 ps
+     - 18.1 to 20.4 ps
+   * - feed start and repeater, BUFx16f (106)
+     - the next repeater or tap, up to 63 um
+     - 19.7 to 30.2 ps
+     - 10.6 to 48.0 ps
+   * - tap buffer, BUFx24 (69)
+     - the root of its tap's tree
+     - 24.4 to 32.1 ps
+     - 9.7 to 34.0 ps
+   * - return trunk inverter, INVx13 (eighteen)
+     - the next inverter over about 28 um, and tap feeds at every second
+     - 6.6 to 16.1 ps
+     - 20.0 to 55.6 ps
 
-The slew at the H-tree's half and column nodes reached 59 to 71 ps at SS
-in A7, against 70 ps on clock paths at SS in the constraints and 60 ps at
-clock pins at TT in sign-off. The budget at SS with the derates is:
+Every pin of the top's clock network stays under the 70 ps clock-path
+limit at SS: the highest is 59.3 ps, and on the spine clkbuf_spine_branch_1/A
+at 56.3 ps (run X9).
+The budget at SS with the derates is:
 
 .. list-table::
    :header-rows: 1
@@ -931,14 +977,12 @@ clock pins at TT in sign-off. The budget at SS with the derates is:
      - at most 700 ps
      - 100 ps
 
-Neither level is within its share yet. The routed top of A7 reaches the
-partition pins at 340.7 to 392.4 ps (sign-off run F29 on the buffered
-trunk: 429.6 to 457.5 ps). The columns whose nodes carried the most feeds
-came latest, so each column's taps now hang on a buffer of their own
-beside the node, which put the four partition branches within 0.1 ps of
-each other at the tree stage (run A8, not yet routed). The partition's
-registers lie 180.5 to 266.1 ps from its pin after routing (F29), the
-latest behind clock gates that drive 20 registers.
+Neither level is within its share. On T22 the column nodes drive the
+partitions' clock pins 424.0 to 448.5 ps after the clock port at SS (the
+later edge), against the top's 360 ps share; the partition's registers lie
+180.5 to 266.1 ps from its pin after routing (F29), the latest behind clock
+gates that drive 20 registers. The flat figures are in the README's
+targets.
 
 Size
 ----

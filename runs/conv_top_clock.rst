@@ -603,3 +603,176 @@ T19 also read setup at SS of -164.2 ps after routing and -14.4 ps after
 the threshold-voltage ECO, against -114.6 and +19.1 ps for T15 with the old
 spine; which paths lost it was not traced. T19 was stopped in its routed
 repair for T20.
+
+T20's ECO stages and run F36q: hold at the input ports and one port register
+----------------------------------------------------------------------------
+
+T20 went on through every remaining stage at commit fd60c85. The
+threshold-voltage ECO took setup at SS from -153.15 to +1.44 ps with 1,543
+SLVT twins; the routed repair took 3,541 s and the last ECO's two rounds
+2,639 s. After the third round (eco_fix3) the flow read setup -23.29 ps at
+SS (TNS -98.96 ps), hold -18.39 ps at FF in the functional mode and
+-19.93 ps in the shift mode, and +1.30 ps at TT.
+
+Run F36q is ``signoff run signoff/conv_top.toml --only
+slack,electrical,clocks`` on T20's finished layout (its own output
+folder)::
+
+   setup func SS   -23.3 ps  wgt_tdata[49] to u_dist.u_wgt.pin_data[49]_reg, 9 endpoints
+   hold  func FF   -18.4 ps  rst_n to core_pin_rst_n_reg, 82 endpoints
+   hold  shift TT   -0.1 ps
+   hold  shift FF  -19.9 ps  93 endpoints
+   electrical      13 of 13 items pass (pins of a propagated clock held to 150 ps)
+   clocks          port_skew/func/SS: ctrl_phase_reg/CLK 55.45 ps from the mean
+                   (0.6322 against 0.5767 ns; limit 45.45 ps); port_skew/func/TT 46.3 ps
+
+checks/clock_slew.tcl was not run on F36q's exports before the session
+that held them ended.
+
+Hold: in debug sessions on T20's databases that read the extraction before
+the constraints, as sign-off does, the routed repair left FF hold at
+-0.87 ps (u_dist.pin_data[47]) and core_pin_rst_n_reg at -22.0 ps of setup
+and +4.22 ps of hold. The last ECO's first round gave SLVT twins to the
+input ports' paths, which took them to +60 ps of setup at SS and -18.1 ps
+of hold at FF, because its FF step gives a twin back only where a path did
+not already miss the 8 ps hold target before the twins. On T20's chains an
+SLVT BUFx2 gave about 9.3 ps of hold at FF for 21 ps of setup at SS and an
+RVT BUFx2 12.5 ps for 33 ps, against 3.3 ps of setup for each ps of hold
+when a twin is given back. Commit 4721837 therefore adds a chain of hold
+buffers at each endpoint pin under the target at FF in either mode, the
+cheapest mix of the two that reaches it within the setup room at SS.
+
+Port register: ctrl_phase_reg stands at the southwest corner on the tap at
+the end of the five-repeater feed from column 0, under two levels of the
+tree builder (about 20 ps each at SS) that drive only it and
+u_dist.pw_shift_q[1]_reg. On T20 it kept +41.2 ps of setup at SS on its D
+pin and +29.6 ps (SI) and +120 ps (D) of hold at FF, so one stage less
+clock delay fits. Commit 4721837 moves its clock pin one stage up the tree
+after the tree builder (CTS_LIFT_PINS).
+
+Run T21 took T20's routed database through a first version of these
+changes; it ended with the session in the last ECO's first round, whose
+plan had put 93 hold buffers on 69 endpoints and left 84 endpoints short of
+the 8 ps target within their setup room. It gave no result.
+
+Run T18b and X8: the check on the old spine
+-------------------------------------------
+
+Run T18b is the top's clock tree of commit 58a36bb (the old spine:
+TRUNK_STEP 80 um, FEED_STEP 150 um, flow/cts_top.tcl of that commit) on the
+placement of run T22, which the flow of the present commit builds with
+the same content as at 58a36bb, since no file that the stages up to
+placement read has changed. It ran the tree stage, global routing with the
+three hold sessions, and detailed routing (three threads, 4,538 s, 0
+violations), by hand in a scratch folder, not through make. At the tree
+stage the partition branches read 491.8 to 492.3 ps with the view's
+insertion (533.3 ps with the new spine, T22); global routing read setup
+-0.29 ps at SS (-17.72 ps in T22).
+
+Run X8 is checks/clock_slew.tcl on T18b's routed netlist and the flow's
+extraction of it (route.odb and route.spef; not sign-off's extraction,
+and before the ECO stages), in both modes at SS, TT and FF. It fails in
+all six, as the sign-off of T18's finished layout did::
+
+   clock_slew conv_top func  SS pins 9170 over 17 worst_ps 113.0 limit_ps 70 FAIL
+   clock_slew conv_top func  TT pins 9170 over 16 worst_ps 105.9 limit_ps 70 FAIL
+   clock_slew conv_top func  FF pins 9170 over 16 worst_ps 106.6 limit_ps 70 FAIL
+   clock_slew conv_top shift SS pins 9170 over 17 worst_ps 113.0 limit_ps 70 FAIL
+   clock_slew conv_top shift TT pins 9170 over 16 worst_ps 105.9 limit_ps 70 FAIL
+   clock_slew conv_top shift FF pins 9170 over 16 worst_ps 106.6 limit_ps 70 FAIL
+
+   at SS, both modes:
+   clkbuf_spine_column_1/A 113.0 ps     clkbuf_spine_middle_0/A 85.0 ps
+   clkbuf_spine_column_0/A 108.6 ps     clkbuf_spine_middle_1/A 84.9 ps
+   clkbuf_delay_tap_8_0_0_0/A 104.6 ps  clkbuf_return_2/A 82.7 ps
+   clkbuf_spine_half_0/A 100.6 ps       clkbuf_return_0/A 81.8 ps
+   clkbuf_delay_tap_2_2_0_0/A 98.4 ps   clkbuf_trunk_4/A 81.6 ps
+   clkbuf_tap_2_3/A 95.8 ps             clkbuf_spine_half_1/A 78.9 ps
+   clkbuf_spine_column_2/A 93.4 ps      clkbuf_spine_root/A 75.8 ps
+   clkbuf_spine_column_3/A 91.1 ps      u_clkrst.u_ctrl_gate.u_icg/CLK 75.2 ps
+                                        clkbuf_feed_3_0_0_0/A 72.7 ps
+
+At TT and FF the same pins are over but clkbuf_return_0/A (16 pins, worst
+clkbuf_spine_column_1/A 105.9 ps at TT and 106.6 ps at FF). The figures lie
+within 1.2 ps of those of the sign-off of T18's finished layout (18 pins at
+SS, worst 114.2 ps), and they give the shift mode at TT and FF, which that
+report failed without figures, the same pins as the functional mode.
+
+Runs T22, F38 and X9: the new spine finished
+--------------------------------------------
+
+Run T22 is the top's stages of ``make signoff`` in an empty build folder,
+after the partition's (P27) and beside its sign-off run (F37): the new
+spine (TRUNK_STEP and FEED_STEP 60 um), ctrl_phase_reg's clock pin moved
+one stage up its tap's tree after the tree builder (the log reads "lifted
+ctrl_phase_reg/CLK from clknet_1_1__leaf_clkbuf_tap_0_0_net to
+clknet_0_clkbuf_tap_0_0_net" and the removal of the buffer left without
+loads), and the last ECO with hold-buffer chains. The stages took 216
+minutes (global routing 1,585 s, routing 3,160 s, routed repair 3,412 s,
+last ECO 2,651 s and 1,049 s). Up to the tree stage T22 is T20 with the
+moved pin: the partition branches read 533.3 ps, as in T20.
+
+Flow figures at SS (setup) and FF (hold), each read on the stage's own
+extraction::
+
+   global routing          setup  -17.72 ps  (T20: -8.2)
+   routing                 setup -135.89 ps, 7 router violations
+   threshold-voltage ECO   setup  +13.43 ps, FF hold -23.69 ps
+   routed repair           0 router violations
+   last ECO, two rounds    setup  -61.81 ps, FF hold -6.53 (func) -9.12 (shift)
+   third round             setup  -60.59 ps, FF hold -6.55 / -9.18
+   finishing               setup  -67.12 ps
+
+The last ECO's first round gave 488 twins and 93 hold buffers on 76 of
+107 endpoints under the 8 ps hold target at FF, the second 174 twins and
+67 buffers on 50 of 115, the third 25 twins and 10 buffers. The first
+round's buffers gave less than planned: the SLVT pairs on
+u_dist.u_wgt.pin_data[41] and [42] took FF hold from -19.3 and -18.7 ps to
+-4.6 and -3.5 ps and setup at SS from +57.5 and +56.4 ps to +24.0 and
++21.9 ps, about 7.3 ps of hold for 17 ps of setup a buffer, against the
+9.3 and 21 ps of T20's chains with which the round planned; the third
+round plans with the measured figures (commit 88adcce). After the second
+round the input ports' pin registers held both ends of the window:
+core_pin_rst_n_reg at -61.8 ps of setup at SS with nine hold buffers of
+the routed repair's FF round on its path, none of which could be taken
+off while FF hold kept 8 ps, and u_dist.pin_data[43] at -9.1 ps of FF hold
+with 14.2 ps of setup at SS. The figures of the third round's plan are in
+the stage's eco_fix/holdbuf_short.txt (97 endpoints short of the 8 ps
+target).
+
+Run F38 is ``signoff run signoff/conv_top.toml -j 10 --record`` on T22, as
+``make signoff-top`` runs it but with ten jobs and the record. Its items,
+as far as it had run when this record was written::
+
+   FAIL slack        setup/func/SS -60.6 ps  rst_n to core_pin_rst_n_reg/D, 75 of 14,140 endpoints
+                     hold/func/FF   -6.6 ps  feat_tdata[43] to u_dist.pin_data[43]_reg/D, 11 endpoints
+                     hold/shift/FF  -9.2 ps  the same path, 16 endpoints
+   FAIL electrical   slew/func and slew/shift at SS, TT and FF: 6, 6 and 5 pins over 150 ps,
+                     worst u_part3/wgt_data[14] 240.1 ps at SS, slewfix3_422457/A 225.3 ps
+   PASS clocks 13 of 13, routing, lvs, ir, mutants, gatesim 24 of 24, placement, parasitics,
+        corners, grid, power, macros, exceptions, constrained, sdc, equiv, rtl, structure,
+        crossings, coverage, size, design, bench, lock
+   not ended: drc, goals, levels, record
+
+Run X9 is checks/clock_slew.tcl on F38's exported layout and extraction,
+and flow/report_spine.tcl on the same at SS::
+
+   clock_slew conv_top func  SS pins 9332 over 0 worst_ps 59.3 limit_ps 70 PASS
+   clock_slew conv_top func  TT pins 9332 over 0 worst_ps 53.6 limit_ps 70 PASS
+   clock_slew conv_top func  FF pins 9332 over 0 worst_ps 54.8 limit_ps 70 PASS
+   clock_slew conv_top shift SS pins 9332 over 0 worst_ps 59.3 limit_ps 70 PASS
+   clock_slew conv_top shift TT pins 9332 over 0 worst_ps 53.6 limit_ps 70 PASS
+   clock_slew conv_top shift FF pins 9332 over 0 worst_ps 54.8 limit_ps 70 PASS
+
+   spine inputs at SS, highest: clkbuf_spine_branch_1/A 56.3 ps, clkbuf_return_6/A 55.6 ps,
+   clkbuf_trunk_6/A 53.6 ps, clkbuf_return_0/A 50.9 ps, clkbuf_spine_half_0/A 48.0 ps,
+   clkbuf_spine_column_1/A 47.8 ps (T18b: 113.0 ps)
+
+The new spine meets the clock-net limit with 10.7 ps to spare at SS, and
+ctrl_phase_reg no longer fails the port-register check. What it costs is
+the input window: the top's registers and the partitions sit 41.5 ps later
+in the tree, and on T22 the pin registers' paths miss setup at SS and hold
+at FF together after three ECO rounds. Not tried: less insertion at the
+port registers (a tap fed from the trunk before the H-tree), or settling
+whether the missing reconvergence credit on the shared trunk is right for
+a reference-pin input delay.

@@ -10,121 +10,114 @@ automotive grade, 1.1 GHz at SS (0.63 V, 100 C). The hardened partition
 AXI4-Lite registers, the stream distributor, the result merge and the
 checker.
 
-![conv_top after its finishing stage in run T18: eight partitions, the top's logic in the spine and channels](runs/conv_top_t18.png)
+![conv_top after its finishing stage in run T22: eight partitions, the top's logic in the spine and channels](runs/conv_top_t22.png)
 
-## State on the present RTL (runs F32 to F35, T19 and T20)
+## State on the present RTL (runs T18, F34, P27, F37, T22 and F38)
 
-The top is not signed off on the present flow. Its layout of runs T18 and
-F34 (below) misses the SDC's clock-path slew limit, which the sign-off
-command does not judge (Known issues), and the flow now builds a new clock
-spine for it (flow/cts_top.tcl, runs T19 and T20), with which no top has
-yet been through sign-off. The partition is unchanged: run F35 is the
-sign-off command on the rebuilt partition (P26, the same layout as P25)
-and gives SIGNOFF PASS with F32c's figures.
+**The top is not signed off.** Its last layout that passed the sign-off
+command, T18 (commit 58a36bb, run F34, SIGNOFF PASS), misses the
+requirements' 70 ps limit on clock nets, which the command does not judge
+(Known issues), so it is not a signed-off layout. The present flow builds a
+new clock spine; its layout, run T22, meets the 70 ps limit on every clock
+pin but misses setup, hold and the data slew limit in sign-off (run F38).
+The partition is signed off (run F37). Nothing was released from these
+runs; release 1.1 (tag v1.1, run F22) and release 1.0 are unchanged.
 
-Run F32 is `make signoff` in an empty build folder, on the RTL of commit
-6a6b855 and the flow of commit 97431dc, so both levels are laid out again
-on the mended RTL (RTL freeze below). The top's layout of F32 (run T15)
-missed setup and the slew limit in sign-off; the top's last ECO
-(flow/eco_fix_top.tcl, stages eco_fix and eco_fix3, runs T16 to T18)
-mends it on the routed database, and run F34 is `signoff run
-signoff/conv_top.toml --record` on T18. Release 1.1 (tag v1.1, run F22)
-and release 1.0 are unchanged; nothing was released from these runs. The
-records are in runs/signoff.rst, runs/conv_top_route.rst,
-runs/conv_part_route.rst and runs/conv_top_clock.rst.
+Run P27 and T22 are the stages of `make signoff` in an empty build folder:
+the partition's stages and its sign-off run at commit 4721837, the top's
+stages up to the routed repair (eco_route) with the flow of commit
+4721837, the last ECO's first two rounds (eco_fix) with that of 4048bdd,
+and its third round (eco_fix3), finishing, GDS and views with that of
+88adcce. Run F38 is `signoff run signoff/conv_top.toml -j 10 --record` on
+T22, as `make signoff-top` runs it; it had not ended when these figures
+were written (DRC, drop and the record were still running), so no verdict
+of F38 stands. The records are in runs/runs.rst, runs/conv_top_clock.rst
+and runs/signoff.rst.
 
-- **conv_part is signed off**: SIGNOFF PASS, 29 checks, in run F32c, the
-  sign-off command on F32's partition (run P25) after run F32b had written
-  its figures to runs/signoff.csv. Setup +7.4 ps at SS, hold +8.0 ps at FF
-  in both modes, insertion 197.9 ps with 38.0 ps of skew, 0 router and DRC
-  violations, LVS clean, drop 0.793% (5.55 mV, within the partition's
-  6.3 mV share), bench 15 of 15, mutants 28 of 30, gate-level bench 24 of
-  24.
-- **conv_top is signed off**: SIGNOFF PASS, 29 checks, in run F34 on
-  T18's layout (the top with the partition as its Liberty views). Setup
-  +15.7 ps at SS, +120.7 ps at TT, +172.1 ps at FF; hold +24.9 ps at SS,
-  +15.7 ps at TT and +2.9 ps at FF in both modes; no pin over the slew or
-  capacitance limit; clocks pass (port registers 45.4 ps from the mean
-  against 45.5, clock slew 44.6 ps); routing and DRC without a violation,
-  LVS clean; static drop 9.95 mV (1.42%, within the top's 12.6 mV share);
-  gate-level bench 24 of 24; mutants 29 of 30 and 19 of 20 in control
-  logic (survivors 6 and 93); levels and goals pass. Power at TT on the
-  workload reads 565.0 mW with the partitions, an estimate (the memories
-  have typical views only). `--record` wrote its figures to
-  runs/signoff.csv beside the partition's.
-- **What the last ECO does** (runs/conv_top_route.rst): each step is a
-  session of one corner that reads the extraction before the constraints,
-  as sign-off does. The port budgets take the register nearest the mean
-  clock arrival when the constraints are read; the flow's other stages read
-  them before their parasitics, took another reference, and so saw 21 ps
-  less hold at FF and 11 ps more setup at SS than sign-off on
-  feat_tdata[49] (F32's layout). The ECO gives SLVT twins to the cells of paths under
-  15 ps of setup slack at SS, gives one back a path where FF hold would
-  fall under 8 ps, takes hold buffers off the paths that still miss while
-  FF hold keeps 8 ps, puts a buffer halfway to each pin over 140 ps of slew
-  at SS, and routes again only what it changed. Three rounds: T16's first
-  round (956 twins, 42 hold buffers off, 105 slew buffers) met setup
-  (+9.4 ps) and hold in sign-off's checks (F33) and cleared the routing
-  fault, but left 16 pins over the slew limit, none of them over 140 ps
-  before the round; the second round (T17) and a third in a stage of its
-  own (T18) took them to none.
-- **Project's own checks on T18** (run X5, `make checks-layout` on F34's
-  exported layouts and extraction): clock layers, floorplan figures and
-  SLVT share (3.2% partition, 15.3% top, 3.7% over the hierarchy) pass;
-  flat timing across the hierarchy passes at FF and in shift mode (hold
-  +2.9 ps at FF, +24.0 ps at SS) but misses setup in the functional mode at
-  SS by 22.8 ps (TNS -330.7 ps), on paths from the top's spine registers
-  into partition registers (part_wgt_data[46]_reg to
-  u_part3/u_wload.wgt_data[46]_reg), which the top alone, with the
-  partition's Liberty view, reads with room (cause not traced; pending row
-  flat_timing). Flat clock insertion at SS: the control clock 606.4 ps with
-  41.9 ps of skew, within 700 and 100; the core clock 656.7 ps with
-  121.4 ps of skew, against 600 and 100 (pending row clock_insertion; X4
-  on A7 read 714.0 and 145.9 ps).
-- Scan: the top's routed netlist of T18 shifts through 100 of 100 chains
-  (run Z1, `make scan-sim-top`); the partition's 12 chains and the
-  four-state run (20 of 20) passed in F32.
-- `make handoff` (run H2) collected 35 files and the manifest from the
-  layouts of P25 and T18; its derated timing reads conv_top's func SS
-  setup at +14.6 ps and FF hold at +2.9 ps, and the flat func SS setup at
-  -22.8 ps on 36 endpoints, as X5.
+- **conv_part is signed off**: SIGNOFF PASS, 29 checks, in run F37 on P27,
+  the same layout as P25 and P26: setup +7.4 ps at SS, hold +8.0 ps at FF
+  in both modes, 0 router and DRC violations, LVS clean, bench 15 of 15,
+  mutants 28 of 30, gate-level bench 24 of 24. checks/clock_slew.tcl on
+  its exports: 0 of 18,240 clock pins over 70 ps in both modes at SS, TT
+  and FF, worst 59.6 ps at SS (run X7).
+- **conv_top, T22 (the present flow)**: checks/clock_slew.tcl on F38's
+  exported layout and extraction finds 0 of 9,332 clock pins over 70 ps in
+  both modes at SS, TT and FF, worst 59.3 ps at SS, 53.6 ps at TT and
+  54.8 ps at FF (run X9). In F38 the clocks check passes all 13 items
+  (port registers within the limit; ctrl_phase_reg's clock pin now hangs
+  one tree stage higher), and routing, LVS, static drop, gate-level bench
+  (24 of 24), mutants, placement, parasitics, corners, grid, power, macros,
+  exceptions, constrained, sdc, equiv, rtl, structure, crossings, coverage,
+  size, design, bench and lock pass. It misses:
+  - setup at SS in the functional mode, -60.6 ps, rst_n to
+    core_pin_rst_n_reg/D, 75 of 14,140 endpoints (TNS -1,551 ps), all on
+    the input ports' pin registers;
+  - hold at FF, -6.6 ps in the functional mode (11 endpoints) and -9.2 ps
+    in the shift mode (16), feat_tdata[43] to u_dist.pin_data[43]_reg/D;
+  - the data slew limit of 150 ps: 6 pins over at SS and TT, 5 at FF, in
+    both modes, worst u_part3/wgt_data[14] at 240.1 ps (SS) and
+    slewfix3_422457/A at 225.3 ps, on nets that the last ECO's third round
+    buffered or routed again.
+  The input ports' window is the cause of both timing misses: with the new
+  spine the top's registers and the partitions' pins sit 41.5 ps later in
+  the tree than with the old one (533.3 against 491.8 ps at the tree stage,
+  runs T22 and T18b), and the pin registers' paths need about 2.3 ps of
+  setup at SS for each ps of hold at FF that a buffer gives
+  (runs/conv_top_clock.rst).
+- **conv_top, T18 (commit 58a36bb)**: SIGNOFF PASS in F34 (setup +15.7 ps
+  at SS, hold +2.9 ps at FF, routing, DRC and LVS clean, drop 9.95 mV), but
+  17 to 18 clock pins over 70 ps at SS and 16 at TT and FF in both modes
+  (Known issues), so it does not meet the requirements.
+- **Flat figures on T22** (checks/clock_insertion.tcl on F38's and F37's
+  exports, run X9): the core clock's insertion at SS is 727.8 ps with
+  138.1 ps of skew (requirement 600 and 100; T18: 656.7 and 121.4 ps in
+  X5), and the control clock's 700.6 ps with 96.8 ps (700 and 100; T18:
+  606.4 and 41.9 ps), both worse than on T18, as the new spine's extra
+  stages predicted (pending row clock_insertion). Flat timing across the
+  hierarchy on T22 was started and had not ended, so it is not measured;
+  the pending row flat_timing keeps X5's figures of T18 (func SS setup
+  -22.8 ps).
+- Scan and four-state run beside T22's views (`make sims`): the
+  partition's routed netlist shifts through 12 of 12 chains and the
+  four-state run passes 20 of 20 checks; the top's scan shift simulation
+  (100 chains) had not ended when these figures were written.
 
 ## Known issues
 
-Misses that the sign-off command does not show. Each stays here with its
-figure until a sign-off run on the present flow shows it met.
+The sign-off command's electrical check holds the pins of a propagated
+clock to the 150 ps data limit, not to the SDC's 70 ps clock-path limit,
+because the timer applies a clock-path limit only to an ideal clock. The
+project's check checks/clock_slew.tcl (`make checks-layout`) stands in: it
+holds every pin of each level's clock network to the SDC's clock-path
+limit on sign-off's exported layout and extraction, in both modes at SS,
+TT and FF.
 
-The command's electrical check holds the pins of a propagated clock to the
-150 ps data limit, not to the SDC's 70 ps clock-path limit, because the
-timer applies a clock-path limit only to an ideal clock. The project's
-check checks/clock_slew.tcl (`make checks-layout`) stands in: it holds
-every pin of each level's clock network to the SDC's clock-path limit on
-sign-off's exported layout and extraction, in both modes at SS, TT and FF.
+The top's last layout that passed the sign-off command is T18 (commit
+58a36bb, run F34). It misses the requirements' 70 ps clock-net limit. The
+first four figures are those of a sign-off of commit 58a36bb from a clean
+checkout; the shift mode at TT and FF, which that report failed without
+names or figures, comes from run X8, checks/clock_slew.tcl on T18b (the
+clock tree of 58a36bb on the same placement, routed, the flow's
+extraction), which reads the functional mode within 1.2 ps of those
+figures:
 
 | item | figure | state |
 |---|---|---|
-| conv_top:electrical:slew/func/SS | 18 pins over, worst clkbuf_spine_column_1/A 114.2 ps and clkbuf_spine_column_0/A 109.1 ps (at most 70 ps), all on clock paths | open |
-| conv_top:electrical:slew/func/TT | 16 pins over, worst clkbuf_spine_column_1/A 107.1 ps and clkbuf_spine_column_0/A 101.8 ps | open |
-| conv_top:electrical:slew/func/FF | 16 pins over, worst clkbuf_spine_column_1/A 107.8 ps and clkbuf_spine_half_0/A 103.7 ps | open |
-| conv_top:electrical:slew/shift/SS | 18 pins over, worst clkbuf_spine_column_1/A 114.2 ps and clkbuf_spine_column_0/A 109.1 ps | open |
-| two more items of conv_top:electrical | reported as failing, without names or figures | open |
+| conv_top:electrical:slew/func/SS | 18 pins over 70 ps, worst clkbuf_spine_column_1/A 114.2 ps, clkbuf_spine_column_0/A 109.1 ps | open on T18; met on T22 (59.3 ps, X9) |
+| conv_top:electrical:slew/func/TT | 16 pins over, worst clkbuf_spine_column_1/A 107.1 ps, clkbuf_spine_column_0/A 101.8 ps | open on T18; met on T22 (53.6 ps) |
+| conv_top:electrical:slew/func/FF | 16 pins over, worst clkbuf_spine_column_1/A 107.8 ps, clkbuf_spine_half_0/A 103.7 ps | open on T18; met on T22 (54.8 ps) |
+| conv_top:electrical:slew/shift/SS | 18 pins over, worst clkbuf_spine_column_1/A 114.2 ps, clkbuf_spine_column_0/A 109.1 ps | open on T18; met on T22 (59.3 ps) |
+| conv_top:electrical:slew/shift/TT | 16 pins over, worst clkbuf_spine_column_1/A 105.9 ps, clkbuf_spine_column_0/A 101.5 ps (X8) | open on T18; met on T22 (53.6 ps) |
+| conv_top:electrical:slew/shift/FF | 16 pins over, worst clkbuf_spine_column_1/A 106.6 ps, clkbuf_spine_column_0/A 102.3 ps (X8) | open on T18; met on T22 (54.8 ps) |
 
-The figures are those of a sign-off of commit 58a36bb (T18's layout) from
-a clean checkout. conv_part meets the limit: checks/clock_slew.tcl passes
-in all six mode and corner pairs on F35's exports (run X6, worst 59.6 ps at
-SS). The top's spine is rebuilt so that each inverter drives one leg of
-30 um or less into one or two loads, the trunk's and the tap feeds'
-repeaters stand 60 um apart, and the trunk's last inverter stands at its
-end (runs/conv_top_clock.rst).
-Run T20 built the top with this spine through detailed routing (setup
--8.2 ps at SS at global routing, 4 router violations left for the routed
-repair). On the flow's own extraction of its routed database at SS, none of
-its 9,333 clock pins is over 70 ps in either mode: the worst is a leaf
-register at 58.3 ps (u_regs.log_entry[80]_reg/CLK) and the worst of the
-spine 54.9 ps (clkbuf_spine_branch_1/A). That is not sign-off's extraction,
-it precedes the top's ECO stages, and TT and FF were not read, so the items
-stay open until the sign-off command and checks/clock_slew.tcl have run on
-a finished layout.
+T22, built by the present flow with the new spine, meets the clock-net
+limit but not the rest of sign-off (F38, above): setup/func/SS -60.6 ps,
+hold/func/FF -6.6 ps, hold/shift/FF -9.2 ps, and slew/func and
+slew/shift at SS, TT and FF with 5 or 6 data pins over 150 ps (worst
+240.1 ps at SS). Neither layout is therefore signed off. The last ECO's
+scripts at commit 88adcce are the flow's, and no ECO script or patch was
+set aside.
+
 
 ## State after release 1.1
 
@@ -212,17 +205,17 @@ typical-only SRAM views, so it is an estimate.
 |---|---|---|---|
 | setup, conv_part | met at SS and FF, func and shift | func SS +7.4 ps, TT +233.0 ps, FF +283.4 ps; shift met (F29: SS +11.0 ps) | F32b |
 | hold, conv_part | met at every corner | SS +27.8 ps, TT +16.3 ps, FF +8.0 ps, both modes (F29: FF +12.5 ps) | F32b |
-| setup, conv_top | met at every corner | func SS +15.7 ps, TT +120.7 ps, FF +172.1 ps; shift met; T15 before the last ECO: -102.4 ps on 125 of 14,140 endpoints (F32); F29: -46.9 ps on 7; release 1.1: -53.6 ps (F22) | F34 |
-| hold, conv_top | met at every corner | SS +24.9 ps, TT +15.7 ps, FF +2.9 ps, both modes; F32: FF +3.2 ps; F29: FF -2.2 ps; release 1.1: FF -33.6 ps (F22) | F34 |
+| setup, conv_top | met at every corner | T22: func SS -60.6 ps on 75 of 14,140 endpoints (TNS -1,551 ps, rst_n to core_pin_rst_n_reg, the input ports' pin registers), TT and FF met, shift met (F38, not ended); T18: SS +15.7 ps, TT +120.7 ps, FF +172.1 ps (F34) | F38, F34 |
+| hold, conv_top | met at every corner | T22: FF -6.6 ps on 11 endpoints (func) and -9.2 ps on 16 (shift), feat_tdata[43] to u_dist.pin_data[43]_reg; SS and TT met (F38, not ended); T18: SS +24.9 ps, TT +15.7 ps, FF +2.9 ps (F34) | F38, F34 |
 | flat timing across the hierarchy | met at SS and FF, both modes | func SS setup -22.8 ps (TNS -330.7 ps, spine registers into partition registers; the top alone reads +15.7 ps), hold +24.0 ps; func FF setup +170.5 ps, hold +2.9 ps; shift SS and FF met (hold +24.0 and +2.9 ps); F29: func SS setup -47.5 ps, FF hold -2.2 ps | X5 |
 | derated timing (cells 1.092/0.95, nets 1.05/0.95, memories 1.144/0.90) | met at SS and FF, both modes | conv_part met (setup +7.4 ps, hold +8.0 ps, F32b); conv_top met (setup +15.7 ps, hold +2.9 ps, F34); flat func SS setup -22.8 ps, the rest met (X5); release 1.1: -54.0 ps and -33.6 ps (F22) | F32b, F34, X5 |
 | routing, DRC and LVS, conv_top | no violation, no marker beyond a stock block, no short | routing and DRC pass, LVS clean; the flow's router left 0 violations in each ECO round (T16 to T18); F32 on T15: one M4 corner-spacing violation; release 1.1: 5,556 violations, 741 markers, 114 shorts (F22) | F34 |
 | other checks, conv_top | pass | lock, design, size, structure, equiv, bench, coverage, crossings, rtl, placement, parasitics, corners, power, gatesim, exceptions, constrained, sdc, macros, ir, mutants, lvs, drc, levels and goals pass | F34 |
-| clock insertion, flat at SS | 600 ps (700 through the divider) | core clock 656.7 ps, control clock 606.4 ps (X4 on A7: 714.0 and 661.0 ps; F29: 723.6 and 729.1 ps) | X5 |
-| clock skew, flat at SS | 100 ps across the hierarchy | core clock 121.4 ps, control clock 41.9 ps (X4: 145.9 and 39.6 ps; F29: 113.5 and 134.5 ps); partition alone 38.0 ps (F32b; its 60 ps share in the specification) | X5, F32b |
-| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | every item passes: port registers 45.4 ps from the mean, clock slew 44.6 ps (F29: 80.9 ps at TT and 109.5 ps at FF; F31: 45.8 ps at SS) | F34 |
-| slew and capacitance | within the limits (the command's electrical check; see clock-path slew for clock pins) | conv_part: 0 pins over (F32b); conv_top: 0 pins over at every corner in both modes (F34; F32 on T15: 35 at SS, 23 at TT, 22 at FF, worst 255.8 ps; F33 on T16: 16, 15 and 15) | F32b, F34 |
-| clock-path slew | 70 ps on every pin of a clock network (the SDC) | conv_part: 0 pins over in both modes at SS, TT and FF, worst 59.6 ps at SS (X6 on F35); conv_top: 18 pins over at SS on T18's layout, worst 114.2 ps (Known issues); T20 after detailed routing, before its ECO stages: 0 of 9,333 clock pins over at SS in both modes, worst 58.3 ps (flow's extraction, not sign-off's) | X6, T20 |
+| clock insertion, flat at SS | 600 ps (700 through the divider) | T22: core clock 727.8 ps, control clock 700.6 ps (X9); T18: 656.7 and 606.4 ps (X5); X4 on A7: 714.0 and 661.0 ps | X9, X5 |
+| clock skew, flat at SS | 100 ps across the hierarchy | T22: core clock 138.1 ps, control clock 96.8 ps (X9); T18: 121.4 and 41.9 ps (X5); partition alone 43.1 ps in the flat run (its 60 ps share in the specification) | X9, X5 |
+| clocks, conv_top | port registers within 45.5 ps of the mean, clock slew 60 ps at TT | T22: every item passes, 13 of 13 (F38); T20: ctrl_phase_reg 55.45 ps from the mean at SS and 46.3 ps at TT (F36q); T18: every item passes (F34) | F38 |
+| slew and capacitance | within the limits (the command's electrical check; see clock-path slew for clock pins) | conv_part: 0 pins over (F37); conv_top T22: 6 data pins over 150 ps at SS and TT and 5 at FF in both modes, worst u_part3/wgt_data[14] 240.1 ps at SS (F38); T18: 0 pins over (F34) | F37, F38 |
+| clock-path slew | 70 ps on every pin of a clock network (the SDC) | conv_part: 0 of 18,240 pins over in both modes at SS, TT and FF, worst 59.6 ps at SS (X7 on F37); conv_top T22: 0 of 9,332 pins over in both modes at SS, TT and FF, worst 59.3 ps at SS, 53.6 ps at TT, 54.8 ps at FF (X9 on F38's exports); T18: 17 to 18 pins over at SS, worst 114.2 ps (Known issues) | X7, X9 |
 | clock slew, conv_part | 60 ps at TT | 42.7 ps; insertion 197.9 ps, skew 38.0 ps, port registers 15.0 ps from the mean | F32b |
 | clock wires over 25 um on trunk layers | every one | conv_part 0 of 9 off M5 and M6; conv_top 0 of 65 off M6 and M7 | X5 |
 | static IR drop | 3% of 0.63 V per rail, shared as 1% partition (6.3 mV) and 2% top (12.6 mV) | conv_part 5.55 mV (0.793%, F32b); conv_top 9.84 mV on VDD and 9.95 mV on VSS (1.41% and 1.42%, F34), each within its share; F29: 12.7 and 12.9 mV at the top | F32b, F34 |
