@@ -24,7 +24,8 @@ The partition is signed off (run F37). Nothing was released from these
 runs; release 1.1 (tag v1.1, run F22) and release 1.0 are unchanged.
 
 Run P27 and T22 are the stages of `make signoff` in an empty build folder:
-the partition's stages and its sign-off run at commit 4721837, the top's
+the partition's stages at commit fd60c85 (its flow unchanged since
+97431dc) and its sign-off run at 4721837, the top's
 stages up to the routed repair (eco_route) with the flow of commit
 4721837, the last ECO's first two rounds (eco_fix) with that of 4048bdd,
 and its third round (eco_fix3), finishing, GDS and views with that of
